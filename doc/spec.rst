@@ -1,0 +1,438 @@
+Nairobi-RXDM specification
+==========================
+
+Nairobi-RXDM is the adaptive tone-map receiver of a broadband power-line
+modem. It takes the FFT output one carrier pair per cycle, trains a channel
+estimate on each preamble symbol, looks up the tone map that each frame-control
+word selects, equalizes and demaps every payload carrier to max-log soft bits,
+sums the copies of robust-mode frames, and packs the soft bits into 144-bit
+beats for the turbo decoder. The block is one flat level, ``rxdm``, in IHP
+SG13G2. It runs at 117.5 MHz on ``clk_core`` at the slow corner (1.08 V,
+125 C), with a 50 MHz register port on ``clk_host``.
+
+Ports, the register map and the outcome of colliding requests are given in
+:doc:`interface`. This document gives the function, the cycle behaviour that a
+testbench can observe, the structure, the floorplan and the clocking.
+
+Data flow
+---------
+
+Traffic arrives in frames. A frame is a preamble symbol, a frame-control (FC)
+word, then one or more payload symbols, the last of which the FFT marks as the
+last payload symbol. The preamble trains the channel estimate. The FC word
+selects the tone map and the robust mode. Each payload symbol is equalized
+with the stored estimate and demapped with the frame's tone map.
+
+Every symbol has ``LAST_PAIR + 1`` carrier pairs, numbered 0 to ``LAST_PAIR``,
+where ``LAST_PAIR`` is a register (reset value 1023, so 2,048 carriers). Pair
+``p`` holds carriers ``2p`` and ``2p+1``.
+
+.. list-table:: Symbol types on ``fft_sym``
+   :header-rows: 1
+
+   * - ``fft_sym``
+     - symbol
+     - what the block does with its pairs
+   * - 0
+     - preamble
+     - trains the channel estimate of its carriers
+   * - 1
+     - payload
+     - equalizes and demaps them with the open frame's map
+   * - 2
+     - last payload
+     - as payload; accepting its pair ``LAST_PAIR`` ends the frame
+   * - 3
+     - other
+     - accepts and discards them, with no index check
+
+A preamble symbol may arrive at any time, also inside a frame. Its estimates
+are used by every payload pair accepted after its last write. In a normal
+frame the preamble precedes the FC word.
+
+Pair sequencing
+~~~~~~~~~~~~~~~
+
+The block keeps one expected pair index for preamble and payload pairs. It is
+0 after reset and after each symbol's pair ``LAST_PAIR``, and it steps by one
+on every pair that is taken. A pair whose ``fft_pair`` differs from the
+expected index is accepted and dropped, the sticky error ``ERR_ORDER`` is set,
+and the expected index stays as it was. The block does not resynchronize by
+itself, so a lost pair stalls the symbol until the FFT sends the expected
+index or a core reset.
+
+A payload pair that arrives while no frame is open is accepted and dropped,
+and it sets ``ERR_NOFRAME``. It does not move the expected index.
+
+``LAST_PAIR`` must only be written while no frame is open and no preamble is
+in progress. A write at another time gives a symbol length that is not
+specified.
+
+Channel estimation
+------------------
+
+The preamble carries a known QPSK symbol on every carrier, made by a
+scrambler. The scrambler is a 10-bit linear feedback shift register ``s``
+with the polynomial x^10 + x^3 + 1, loaded with all ones at pair 0 of every
+preamble symbol. Each step outputs ``b = s[9] xor s[2]`` and then shifts,
+``s = {s[8:0], b}``. Carrier ``k`` takes the outputs of steps ``2k`` and
+``2k+1`` as ``bI`` and ``bQ``, so the first output bit is ``bI`` of carrier
+0. The reference is ``c = sI + j sQ`` with ``sI = 1 - 2 bI`` and
+``sQ = 1 - 2 bQ``.
+
+For the seed of all ones the first eight outputs are 0, 0, 0, 1, 1, 1, 0, 0,
+so carriers 0 to 3 have the references 1 + j, 1 - j, -1 - j and 1 + j.
+
+Each received preamble carrier ``y`` is correlated with its reference, which
+removes the reference's sign:
+
+.. math::
+
+   r_I = s_I y_I + s_Q y_Q, \qquad r_Q = s_I y_Q - s_Q y_I
+
+Both parts fit 13 bits. The estimate is smoothed over three neighbouring
+carriers, with the symbol's edge carriers repeated:
+
+.. math::
+
+   h_k = r_{k-1} + 2 r_k + r_{k+1}, \qquad r_{-1} = r_0,\ r_N = r_{N-1}
+
+where ``N = 2 (LAST_PAIR + 1)``. The parts of ``h`` fit 16 bits and are
+stored exactly, with no rounding. Carriers above ``N - 1`` keep their old
+estimates.
+
+Pair ``p`` is stored in estimate bank ``p[0]`` at address ``p[9:1]`` as one
+64-bit word:
+
+.. list-table:: Estimate word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - ``hI`` of carrier ``2p``
+   * - 31:16
+     - ``hQ`` of carrier ``2p``
+   * - 47:32
+     - ``hI`` of carrier ``2p+1``
+   * - 63:48
+     - ``hQ`` of carrier ``2p+1``
+
+Because smoothing needs the next pair, pair ``p`` is written only after pair
+``p+1`` has been taken, and the last two pairs are written after the symbol's
+last pair. A payload pair is held inside the block until every write of an
+earlier preamble has ended, so it never reads a stale or half-written
+estimate.
+
+Slot lookup and tone maps
+-------------------------
+
+The slot table has 16 entries, each with a valid bit, a 12-bit link ID, a
+4-bit map index and a 3-bit tone-map number (registers ``SLOT0`` to
+``SLOT15``). An accepted FC word is compared with every valid entry. The
+lowest-numbered entry whose link ID and map index both equal the word's
+selects the frame's tone map. If no entry matches, the frame uses no carrier,
+``ERR_MISS`` is set, and the frame ends with the empty beat described under
+`Packing`_.
+
+The frame also takes the noise setting ``NOISE`` of its map and the robust
+code ``fc_robust``, all sampled when the FC word is accepted. Writes to slot
+or noise registers during a frame apply to later frames.
+
+A tone map holds a 4-bit code for each of 2,048 carriers, eight carriers to a
+32-bit word. Map ``m`` lies in tone-map RAM ``m/2`` at word addresses
+``256 (m mod 2)`` to ``256 (m mod 2) + 255``. Word ``w`` holds carriers
+``8w`` to ``8w+7``, carrier ``8w+j`` in bits ``4j+3:4j``.
+
+.. list-table:: Tone-map codes
+   :header-rows: 1
+
+   * - code
+     - modulation
+     - bits per axis ``m``
+     - soft bits per carrier
+   * - 0
+     - unused
+     - 0
+     - 0
+   * - 1
+     - BPSK
+     - 1 (I only)
+     - 1
+   * - 2
+     - QPSK
+     - 1
+     - 2
+   * - 3
+     - 16-QAM
+     - 2
+     - 4
+   * - 4
+     - 64-QAM
+     - 3
+     - 6
+   * - 5
+     - 256-QAM
+     - 4
+     - 8
+   * - 6
+     - 1024-QAM
+     - 5
+     - 10
+   * - 7
+     - 4096-QAM
+     - 6
+     - 12
+   * - 8 to 15
+     - reserved
+     - 0
+     - 0, and ``ERR_CODE`` is set
+
+Carrier lanes
+-------------
+
+Each carrier with a used code is equalized and demapped. All arithmetic is
+exact two's complement unless a step says otherwise. With ``y`` the received
+carrier (12-bit parts) and ``h`` its estimate (16-bit parts):
+
+1. Equalize: ``zI = yI hI + yQ hQ``, ``zQ = yQ hI - yI hQ`` (28-bit signed),
+   and the estimate's power ``p = hI^2 + hQ^2`` (30-bit unsigned).
+2. Scale by the map's noise setting, mantissa ``M`` (8 bits, unsigned) and
+   shift ``E`` (5 bits): ``z'I = floor(zI M / 2^E)``, likewise ``z'Q``, and
+   ``p' = floor(p M / 2^E)``. The floor is an arithmetic right shift.
+3. Clamp: ``z'I`` and ``z'Q`` to -131,071 to 131,071, ``p'`` to 0 to 262,143.
+4. Demap each axis with ``m`` bits per axis, in the piecewise-linear max-log
+   form for Gray-coded square QAM:
+
+   .. math::
+
+      L_0 = z', \qquad L_k = \lfloor p' / 2^k \rfloor - |L_{k-1}|,
+      \quad k = 1 \ldots m-1
+
+5. Clamp each ``L`` to -31 to 31, which is the soft bit. A positive soft bit
+   favours a 0 bit.
+
+The soft bits of one carrier are in the order I0, Q0, I1, Q1 and so on up to
+I(m-1), Q(m-1). BPSK gives I0 alone.
+
+The demapper assumes the transmitter's axis levels
+``(2i + 1 - 2^m) 2^(6-m) D`` for ``i = 0 .. 2^m - 1``, with the unit ``D``
+equal to the estimate's gain divided by 64. So the thresholds of every order
+are ``p / 2^k`` before scaling, and one scaling serves every code. For
+example, a 16-QAM carrier with ``z' = 1000 + 300 j`` and ``p' = 2400`` has
+``L = (1000, 300, 200, 900)`` and the soft bits 31, 31, 31, 31. With
+``p' = 2400`` and ``z' = -10 + 25 j`` it gives -10, 25, 31, 31.
+
+Robust mode
+-----------
+
+An FC word with ``fc_robust`` not 0 opens a robust frame with ``C`` copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fc_robust``
+     - copies ``C``
+   * - 0
+     - normal frame
+   * - 1
+     - 2
+   * - 2
+     - 4
+   * - 3
+     - 5
+
+In a robust frame every carrier whose code is 1 to 7 carries QPSK, whatever
+its code, and gives the two soft bits I0 and Q0. Codes 0 and 8 to 15 mark
+notched carriers, which carry nothing. The used carriers of a symbol,
+counted in carrier order from 0, give the bit positions ``b = 0 .. 2U-1``,
+where ``U`` is their number: used carrier ``u`` gives ``b = 2u`` (I0) and
+``b = 2u + 1`` (Q0).
+
+The transmitter sends ``C`` copies of ``K`` bits, where ``K`` is the robust
+length of the map (register ``NOISE``, field ``K``, 0 to 2,048). Copy ``c``
+of bit ``k`` sits at position ``b = cK + k``. Positions from ``CK`` to
+``2U - 1`` are padding. Software sets ``K = floor(2U / C)`` for the map and
+the frame's ``LAST_PAIR``. With a larger ``K`` the soft bits whose copy 0 is
+missing have unspecified values, while their number and order still hold.
+
+For every symbol the combiner forms the sums
+
+.. math::
+
+   S_k = \mathrm{clamp}\Big(\sum_{c} L(cK + k), -127, 127\Big)
+
+over the copies present, and the symbol gives the ``K`` soft bits
+``clamp(S_k, -31, 31)``, for ``k = 0 .. K-1`` in order, after its last pair.
+Five copies of 31 reach 155, so only the fifth addition can saturate, and a
+sum that saturates after each addition gives the same result.
+
+Example: a one-pair symbol with both carriers used and ``C = 2`` has
+``U = 2`` and ``K = 2``. The soft bits of carrier 0 are copy 0 of bits 0 and
+1, and those of carrier 1 are copy 1, so the symbol gives
+``clamp(I0(0) + I0(1))`` and ``clamp(Q0(0) + Q0(1))``.
+
+Packing
+-------
+
+The soft bits of a frame form one stream: for each payload symbol in order,
+either its carriers in order (normal frame) or its ``K`` combined bits (robust
+frame). The packer cuts the stream into beats of 24 values. Value ``i`` of a
+beat is ``sb_data[6i+5:6i]``, in two's complement. Every beat carries 24
+values except the last beat of the frame, which carries 1 to 24. ``sb_count``
+gives the number of values, and the unused fields of a partial beat are 0.
+``sb_last`` marks the frame's last beat.
+
+A frame that gives no soft bit at all (a slot miss, a map of unused carriers,
+or a robust frame with ``K = 0``) gives exactly one beat, with ``sb_count`` 0,
+``sb_data`` 0 and ``sb_last`` 1.
+
+The end of a frame is known only when its last pair has been taken, so the
+packer holds its newest full beat until another soft bit arrives or the frame
+ends. A frame whose top carriers are unused therefore still ends with
+``sb_last`` on its last full beat.
+
+Frame order is kept at the output. Every beat of a frame leaves before the
+first beat of the next frame.
+
+Flow control
+------------
+
+``fft_ready``, ``fc_ready`` and ``sb_valid`` are driven from registers. Every
+input handshake follows the usual rule: a transfer takes place in a cycle in
+which valid and ready are both high. ``sb_data``, ``sb_count`` and ``sb_last``
+hold while ``sb_valid`` is high and ``sb_ready`` is low.
+
+FFT input
+~~~~~~~~~
+
+The block accepts one pair per cycle within a symbol, for every code and for
+robust frames too, as long as the decoder takes one beat per cycle. It may
+hold ``fft_ready`` low in these cases:
+
+* its output buffer could not hold every beat of the pairs in flight
+* the pair belongs to a robust symbol whose buffer still holds the sums of
+  an earlier symbol that has not been drained
+* its input queue is full while an earlier pair waits for its tone-map codes
+  or for the estimate writes of a preamble
+
+The workload figure ``symbol_lane_cycles`` is ``LANES`` times the number of
+``clk_core`` cycles from the first to the last accepted pair of a 2,048-carrier
+symbol, both included. With the decoder always ready it is at most 2,048 for
+every normal and robust symbol.
+
+Frame control
+~~~~~~~~~~~~~
+
+``fc_ready`` is high only when all of these hold:
+
+* no frame is open, that is the previous frame's last pair has been accepted
+* every robust buffer of the previous frame has been drained
+* the output buffer has room for the first payload pair
+
+After an FC word is accepted, its frame's first payload pair is accepted at
+most 6 cycles later, provided the FFT offers it from the next cycle. This
+holds after a preamble of any length, including one pair. The workload figure
+``fc_to_payload_cycles`` is the largest such distance in cycles.
+
+An FC word offered while a frame is open or draining waits, and is not an
+error.
+
+Errors
+------
+
+Errors never stop the block. Each one sets a sticky bit in ``STATUS``, which
+software clears by writing 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+     - status bit
+   * - pair index out of order
+     - pair accepted and dropped, expected index unchanged
+     - ``ERR_ORDER``
+   * - payload pair with no open frame
+     - pair accepted and dropped
+     - ``ERR_NOFRAME``
+   * - reserved tone-map code
+     - carrier treated as unused
+     - ``ERR_CODE``
+   * - FC word matches no slot
+     - frame uses no carrier and ends with the empty beat
+     - ``ERR_MISS``
+   * - FC word while a frame is open or draining
+     - waits on ``fc_ready``
+     - none
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. In test mode the synchronizers are
+bypassed.
+
+A core reset (``rst_core_n``) alone returns the datapath, the slot table,
+every setting and ``STATUS`` to their reset values, and drops every frame and
+beat in flight. RAM contents are kept. While it is asserted, and until its
+release has passed the synchronizer, ``fft_ready``, ``fc_ready`` and
+``sb_valid`` are low. The host side keeps running. A host request that meets
+a core reset waits and is served after the reset ends. A request whose
+acknowledge had not yet reached ``host_ack`` when the core reset came is
+performed again after the reset. An acknowledge that has already reached
+``host_ack`` stays high, with its read data, until ``host_req`` falls.
+
+A host reset (``rst_host_n``) alone returns the register port to idle and
+holds ``host_ack`` low. An access that the core side has already started is
+finished, and a write reaches its target exactly as requested. After the host
+reset, no new request is forwarded until the core side shows that the old
+access has ended. The datapath is not disturbed.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - input stage
+     - ``rxdm_input``
+     - FFT queue, pair sequencing, estimate reads, issue of pairs to the lanes
+   * - frame control
+     - ``rxdm_frame``
+     - FC handshake, slot lookup, frame context
+   * - tone-map reader
+     - ``rxdm_tmap``
+     - code stream of the open frame, one RAM word per four pairs
+   * - channel estimator
+     - ``rxdm_chest``
+     - scrambler, correlation, smoothing, estimate writes
+   * - carrier lane (``LANES``)
+     - ``rxdm_lane``
+     - equalization, scaling, demapping
+   * - robust combiner
+     - ``rxdm_combine``
+     - copy sums in the ping-pong buffers, drain in bit order
+   * - packer
+     - ``rxdm_pack``
+     - beats, output buffer, output credits
+   * - registers
+     - ``rxdm_regs``
+     - settings, status, host access to the RAMs
+   * - host bridge
+     - ``rxdm_host_bridge``
+     - clk_host handshake and the crossing into clk_core
+
+Memories sit behind ``rxdm_sram_1p512x32``, ``rxdm_sram_1p512x64`` and
+``rxdm_sram_2p512x32``, which tie the BIST inputs low and ``A_DLY`` and
+``B_DLY`` high and register the read data. A read issued in cycle ``t`` gives
+its data in cycle ``t + 2``. Clock gates sit behind ``rxdm_clock_gate``,
+synchronizers behind ``rxdm_sync`` and ``rxdm_reset_sync``.
+
+The datapath has priority over the host on every RAM. The tone-map reader
+reads one word in four cycles at full rate, and a payload symbol reads one
+estimate bank at a time, so the host finds free cycles on every RAM within a
+few cycles.
