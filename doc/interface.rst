@@ -149,7 +149,8 @@ writes to them are ignored. Both are acknowledged.
      - ``STATUS``
      - read, write 1 to clear bits 3:0
      - 0 ``ERR_ORDER``, 1 ``ERR_NOFRAME``, 2 ``ERR_CODE``, 3 ``ERR_MISS``,
-       8 frame open (read only), 9 datapath busy (read only)
+       8 frame open (read only), 9 busy (read only): a pair, a sum or a beat is
+       still inside the block
      - 0
    * - ``0x0001``
      - ``LAST_PAIR``

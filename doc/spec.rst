@@ -90,15 +90,15 @@ removes the reference's sign:
 
    r_I = s_I y_I + s_Q y_Q, \qquad r_Q = s_I y_Q - s_Q y_I
 
-Both parts fit 13 bits. The estimate is smoothed over three neighbouring
+Both parts fit 14 bits. The estimate is smoothed over three neighbouring
 carriers, with the symbol's edge carriers repeated:
 
 .. math::
 
    h_k = r_{k-1} + 2 r_k + r_{k+1}, \qquad r_{-1} = r_0,\ r_N = r_{N-1}
 
-where ``N = 2 (LAST_PAIR + 1)``. The parts of ``h`` fit 16 bits and are
-stored exactly, with no rounding. Carriers above ``N - 1`` keep their old
+where ``N = 2 (LAST_PAIR + 1)``. The parts of ``h`` lie within -16,384 to 16,384 and are
+stored exactly, as 16-bit fields, with no rounding. Carriers above ``N - 1`` keep their old
 estimates.
 
 Pair ``p`` is stored in estimate bank ``p[0]`` at address ``p[9:1]`` as one
@@ -195,8 +195,9 @@ Each carrier with a used code is equalized and demapped. All arithmetic is
 exact two's complement unless a step says otherwise. With ``y`` the received
 carrier (12-bit parts) and ``h`` its estimate (16-bit parts):
 
-1. Equalize: ``zI = yI hI + yQ hQ``, ``zQ = yQ hI - yI hQ`` (28-bit signed),
-   and the estimate's power ``p = hI^2 + hQ^2`` (30-bit unsigned).
+1. Equalize: ``zI = yI hI + yQ hQ``, ``zQ = yQ hI - yI hQ`` (29-bit signed),
+   and the estimate's power ``p = hI^2 + hQ^2`` (32-bit unsigned). These
+   widths hold for any 16-bit estimate, including one written by the host.
 2. Scale by the map's noise setting, mantissa ``M`` (8 bits, unsigned) and
    shift ``E`` (5 bits): ``z'I = floor(zI M / 2^E)``, likewise ``z'Q``, and
    ``p' = floor(p M / 2^E)``. The floor is an arithmetic right shift.
