@@ -1,0 +1,89 @@
+# Project checks that run the simulator or the layout tool
+
+TOP ?= rxdm
+BUILD ?= build/rxdm
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS = build/checks/$(notdir $(BUILD))
+FINAL_NETLIST = $(BUILD)/final.v
+SCAN_ORDER = $(BUILD)/scan_chains.json
+XCHECK_NETLIST ?= build/synth/$(TOP).v
+XCHECK_STIM := tests/cases/short.stim
+CHECK_THREADS := 4
+
+# Kit models: cells for the netlists and for the clock gate cell in the RTL, SRAMs for both
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/, \
+  RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+MODELS := $(CELL_MODELS) $(SRAM_MODELS)
+
+# Four states from an unknown start, with delays and timing checks off
+GATE_SIM = poppy sim -nospecify --threads $(CHECK_THREADS) --seed 1
+SCAN_SIM = $(GATE_SIM) -f {files} --top {top}
+
+# Timing of a saved layout
+LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+# $(call xcheck_run,DESIGN_FILES,LOG)
+xcheck_run = { printf '%s\n' $(1) $(MODELS) scripts/xcheck_tb.sv > $(2).f && \
+  $(GATE_SIM) -f $(2).f --top rxdm_xcheck_tb +stim=$(XCHECK_STIM) > $(2) 2>&1; }
+
+.PHONY: own-checks scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad clock-report clock-report-bad
+
+own-checks: scan-shift xcheck clock-report pins scan-shift-bad xcheck-bad clock-report-bad pins-bad
+
+# A *-bad target runs its check on a broken input from tests/cases. It passes only when the
+# check fails there, and on the fault that was put in.
+
+# Scan shift through every chain of the final netlist
+scan-shift:
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) --chains $(SCAN_ORDER) --top $(TOP) --models $(MODELS) \
+	  --simulator '$(SCAN_SIM)' --work $(CHECKS)/scan_shift
+
+scan-shift-bad:
+	@mkdir -p $(CHECKS)/scan_shift_bad
+	sed -f tests/cases/bad_scan_rewire.sed $(FINAL_NETLIST) > $(CHECKS)/scan_shift_bad/$(TOP).v
+	! cmp -s $(FINAL_NETLIST) $(CHECKS)/scan_shift_bad/$(TOP).v
+	! python3 scripts/scan_shift.py $(CHECKS)/scan_shift_bad/$(TOP).v --chains $(SCAN_ORDER) --top $(TOP) \
+	  --models $(MODELS) --simulator '$(SCAN_SIM)' --work $(CHECKS)/scan_shift_bad > $(CHECKS)/scan_shift_bad/result.txt
+	grep '^FAIL chain 3 ' $(CHECKS)/scan_shift_bad/result.txt
+
+# No unknown control output after reset, on the RTL and on the synthesized netlist
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	@mkdir -p $(CHECKS)
+	$(call xcheck_run,$(RTL),$(CHECKS)/xcheck_rtl.log) || { tail -n 20 $(CHECKS)/xcheck_rtl.log; exit 1; }
+	tail -n 2 $(CHECKS)/xcheck_rtl.log
+
+xcheck-netlist:
+	@mkdir -p $(CHECKS)
+	$(call xcheck_run,$(XCHECK_NETLIST),$(CHECKS)/xcheck_netlist.log) || { tail -n 20 $(CHECKS)/xcheck_netlist.log; exit 1; }
+	tail -n 2 $(CHECKS)/xcheck_netlist.log
+
+XCHECK_BAD_FILE := rtl/rxdm_input.sv
+XCHECK_BAD_COPY = $(CHECKS)/xcheck_bad/$(notdir $(XCHECK_BAD_FILE))
+
+xcheck-bad:
+	@mkdir -p $(CHECKS)/xcheck_bad
+	sed -f tests/cases/bad_xcheck_no_reset.sed $(XCHECK_BAD_FILE) > $(XCHECK_BAD_COPY)
+	! cmp -s $(XCHECK_BAD_FILE) $(XCHECK_BAD_COPY)
+	! $(call xcheck_run,$(patsubst $(XCHECK_BAD_FILE),$(XCHECK_BAD_COPY),$(RTL)),$(CHECKS)/xcheck_bad/xcheck.log)
+	grep -m 3 ' is unknown$$' $(CHECKS)/xcheck_bad/xcheck.log
+
+# Clock insertion delay and skew of the routed design, at both corners
+clock-report:
+	@mkdir -p $(CHECKS)
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef \
+	    $(LAYOUT_RUN) -log $(CHECKS)/clock_$$corner.log scripts/clock_report.tcl > $(CHECKS)/clock_$$corner.txt || failed=1; \
+	  awk '/^Clock arrival/ { table = 1 } table || /^FAIL/' $(CHECKS)/clock_$$corner.txt; \
+	done; exit $${failed:-0}
+
+clock-report-bad:
+	@mkdir -p $(CHECKS)
+	! CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef \
+	  CLOCK_SDC="constraints/rxdm_func.sdc tests/cases/bad_clock_sram_late.sdc" \
+	  $(LAYOUT_RUN) -log $(CHECKS)/clock_bad.log scripts/clock_report.tcl > $(CHECKS)/clock_bad.txt
+	grep -m 3 'after its capture register' $(CHECKS)/clock_bad.txt
