@@ -4,7 +4,7 @@
 // only in a cycle in which its RAM is idle. Each reset passes a synchronizer in
 // its own domain, which test mode bypasses.
 module rxdm #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk_core,
   input  logic         clk_host,
@@ -422,8 +422,11 @@ module rxdm #(
     .buffer1_write_mask    (robust_write_mask[1])
   );
 
+  // The output buffer must hold every beat in flight between issue and the packer. Full rate
+  // needs 10 entries at one lane and 14 at two, and two more are kept as margin.
   rxdm_pack #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .DEPTH ((LANES == 1) ? 12 : 16)
   ) u_pack (
     .clk              (clk_core),
     .rst_n            (core_rst_n),

@@ -24,7 +24,7 @@ module rxdm_lane #(
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
-  localparam int LATENCY = 5;
+  localparam int LATENCY = 6;
 
   localparam logic signed [36:0] METRIC_LIMIT = 37'sd131071;
   localparam logic [39:0] POWER_LIMIT = 40'd262143;
@@ -188,26 +188,20 @@ module rxdm_lane #(
     tag_3 <= tag_2;
   end
 
-  // stage 4: demap levels 1 to 3
+  // stage 4: demap levels 1 and 2
   logic signed [17:0] metric1_i;
   logic signed [17:0] metric1_q;
-  logic signed [17:0] metric2_i;
-  logic signed [17:0] metric2_q;
 
   assign metric1_i = next_metric(scaled_power[17:1], metric0_i);
   assign metric1_q = next_metric(scaled_power[17:1], metric0_q);
-  assign metric2_i = next_metric({1'b0, scaled_power[17:2]}, metric1_i);
-  assign metric2_q = next_metric({1'b0, scaled_power[17:2]}, metric1_q);
 
   logic [5:0]            soft0_i;
   logic [5:0]            soft0_q;
   logic [5:0]            soft1_i;
   logic [5:0]            soft1_q;
-  logic [5:0]            soft2_i;
-  logic [5:0]            soft2_q;
-  logic signed [17:0]    metric3_i;
-  logic signed [17:0]    metric3_q;
-  logic [13:0]           power_high;
+  logic signed [17:0]    metric2_i;
+  logic signed [17:0]    metric2_q;
+  logic [14:0]           power_4;
   logic [3:0]            count_4;
   logic                  reserved_4;
   logic [TAG_WIDTH-1:0]  tag_4;
@@ -217,26 +211,53 @@ module rxdm_lane #(
     soft0_q <= soft_bit(metric0_q);
     soft1_i <= soft_bit(metric1_i);
     soft1_q <= soft_bit(metric1_q);
-    soft2_i <= soft_bit(metric2_i);
-    soft2_q <= soft_bit(metric2_q);
-    metric3_i <= next_metric({2'b0, scaled_power[17:3]}, metric2_i);
-    metric3_q <= next_metric({2'b0, scaled_power[17:3]}, metric2_q);
-    power_high <= scaled_power[17:4];
+    metric2_i <= next_metric({1'b0, scaled_power[17:2]}, metric1_i);
+    metric2_q <= next_metric({1'b0, scaled_power[17:2]}, metric1_q);
+    power_4 <= scaled_power[17:3];
     count_4 <= count_3;
     reserved_4 <= reserved_3;
     tag_4 <= tag_3;
   end
 
-  // stage 5: demap levels 4 and 5
-  logic signed [17:0] metric4_i;
-  logic signed [17:0] metric4_q;
+  // stage 5: demap levels 3 and 4
+  logic signed [17:0] metric3_i;
+  logic signed [17:0] metric3_q;
+
+  assign metric3_i = next_metric({2'b0, power_4}, metric2_i);
+  assign metric3_q = next_metric({2'b0, power_4}, metric2_q);
+
+  logic [23:0]           soft_low_5;
+  logic [5:0]            soft2_i;
+  logic [5:0]            soft2_q;
+  logic [5:0]            soft3_i;
+  logic [5:0]            soft3_q;
+  logic signed [17:0]    metric4_i;
+  logic signed [17:0]    metric4_q;
+  logic [12:0]           power_5;
+  logic [3:0]            count_5;
+  logic                  reserved_5;
+  logic [TAG_WIDTH-1:0]  tag_5;
+
+  always_ff @(posedge gated_clk) begin
+    soft_low_5 <= {soft1_q, soft1_i, soft0_q, soft0_i};
+    soft2_i <= soft_bit(metric2_i);
+    soft2_q <= soft_bit(metric2_q);
+    soft3_i <= soft_bit(metric3_i);
+    soft3_q <= soft_bit(metric3_q);
+    metric4_i <= next_metric({3'b0, power_4[14:1]}, metric3_i);
+    metric4_q <= next_metric({3'b0, power_4[14:1]}, metric3_q);
+    power_5 <= power_4[14:2];
+    count_5 <= count_4;
+    reserved_5 <= reserved_4;
+    tag_5 <= tag_4;
+  end
+
+  // stage 6: demap level 5
   logic signed [17:0] metric5_i;
   logic signed [17:0] metric5_q;
 
-  assign metric4_i = next_metric({3'b0, power_high}, metric3_i);
-  assign metric4_q = next_metric({3'b0, power_high}, metric3_q);
-  assign metric5_i = next_metric({4'b0, power_high[13:1]}, metric4_i);
-  assign metric5_q = next_metric({4'b0, power_high[13:1]}, metric4_q);
+  assign metric5_i = next_metric({4'b0, power_5}, metric4_i);
+  assign metric5_q = next_metric({4'b0, power_5}, metric4_q);
 
   // output fields in the order I0, Q0, I1, Q1 and so on
   logic [71:0] soft_fields;
@@ -245,21 +266,20 @@ module rxdm_lane #(
   assign soft_fields = {
     soft_bit(metric5_q), soft_bit(metric5_i),
     soft_bit(metric4_q), soft_bit(metric4_i),
-    soft_bit(metric3_q), soft_bit(metric3_i),
+    soft3_q, soft3_i,
     soft2_q, soft2_i,
-    soft1_q, soft1_i,
-    soft0_q, soft0_i
+    soft_low_5
   };
 
   always_comb begin
     for (int field = 0; field < 12; field++) begin
-      field_mask[6*field +: 6] = {6{field < count_4}};
+      field_mask[6*field +: 6] = {6{field < count_5}};
     end
   end
 
   always_ff @(posedge gated_clk) begin
     out_soft <= soft_fields & field_mask;
-    out_tag <= tag_4;
+    out_tag <= tag_5;
   end
 
   // A bubble clears these, so they never show an old carrier while out_valid is low.
@@ -268,8 +288,8 @@ module rxdm_lane #(
       out_count <= '0;
       out_code_error <= 1'b0;
     end else begin
-      out_count <= valid[LATENCY-1] ? count_4 : 4'd0;
-      out_code_error <= valid[LATENCY-1] & reserved_4;
+      out_count <= valid[LATENCY-1] ? count_5 : 4'd0;
+      out_code_error <= valid[LATENCY-1] & reserved_5;
     end
   end
 
