@@ -1,0 +1,104 @@
+# Clock tree, then setup and hold repair on propagated clocks
+
+source [file join [file dirname [info script]] config.tcl]
+open_stage place
+
+# Liberty limits every cell to a fanout of 8, clock buffers included. Without a skew limit the
+# tree builder trades skew for slack, which left over 0.6 ns between registers.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -max_skew $cts_max_skew
+repair_clock_nets
+
+# SRAM clock pins no later than their read registers
+proc pin_latency {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+    if {[regexp {\(clk_[a-z]+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+# Moves an SRAM clock pin one buffer up the tree
+proc pull_clock_pin {pin_name} {
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    set net [$iterm getNet]
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} {
+            continue
+        }
+        set input [[$term getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        $iterm disconnect
+        $iterm connect [$input getNet]
+        return 1
+    }
+    return 0
+}
+
+proc sram_clock_check {scene pull} {
+    set block [ord::get_db_block]
+    set late 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set wrapper [lindex [split [$inst getName] .] 0]
+        set register_latencies {}
+        foreach clock_pin [get_pins -quiet "${wrapper}.read_data*/CLK"] {
+            set latency [pin_latency $clock_pin $scene]
+            if {$latency ne ""} {
+                lappend register_latencies $latency
+            }
+        }
+        if {![llength $register_latencies]} {
+            continue
+        }
+        set earliest [tcl::mathfunc::min {*}$register_latencies]
+        foreach clock_pin {A_CLK B_CLK} {
+            set pin_name "[$inst getName]/$clock_pin"
+            if {![llength [get_pins -quiet $pin_name]]} {
+                continue
+            }
+            set latency [pin_latency [get_pins $pin_name] $scene]
+            for {set step 0} {$pull && $latency > $earliest && $step < 3 && [pull_clock_pin $pin_name]} {incr step} {
+                estimate_parasitics -placement
+                set latency [pin_latency [get_pins $pin_name] $scene]
+            }
+            puts [format "%-24s %s latency %.3f ns, read registers from %.3f ns" $wrapper $clock_pin $latency $earliest]
+            if {$latency > $earliest} {
+                incr late
+            }
+        }
+    }
+    return $late
+}
+
+# Timing with the tree built
+set ::clock_tree_built 1
+read_constraints {func shift}
+estimate_parasitics -placement
+
+sram_clock_check func_slow 1
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+
+set late_srams [sram_clock_check func_slow 0]
+if {$late_srams} {
+    puts "Warning: $late_srams SRAM clock pins arrive after their earliest read register"
+}
+
+save_stage cts
