@@ -20,8 +20,12 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Kit
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2
-set tech_lef $kit_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Technology and cell views from the kit's flow platform, which sign-off reads too. The library's own
+# technology LEF names the TopMetal1 via rule differently, and sign-off then cannot read our vias.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set macro_masters {
     RM_IHPSG13_1P_512x32_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -108,6 +112,8 @@ set scan_first_stage_pattern {*first_stage*}
 
 # Placement
 set place_density 0.62
+set port_buffer sg13g2_buf_2
+set max_fanout 8
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
 

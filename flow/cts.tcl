@@ -31,6 +31,17 @@ proc pull_clock_pin {pin_name} {
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
             return 0
         }
+
+        # The buffer above must stay within the fanout limit of 8.
+        set loads 0
+        foreach load [[$input getNet] getITerms] {
+            if {[$load isInputSignal] || [$load getSigType] eq "CLOCK"} {
+                incr loads
+            }
+        }
+        if {$loads >= $::max_fanout} {
+            return 0
+        }
         $iterm disconnect
         $iterm connect [$input getNet]
         return 1

@@ -16,6 +16,13 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
 global_placement -timing_driven -routability_driven -density $place_density
 save_stage place_global
 
+# A buffer at every port, so the ports see one known cell and the logic behind them is
+# free to move. The scan controls are under case analysis, which buffer_ports skips.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
 estimate_parasitics -placement
 repair_design
 save_stage place_repair
