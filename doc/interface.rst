@@ -208,8 +208,11 @@ Colliding requests
      - waits, and is performed after the reset ends
    * - core reset after the core performed an access, before ``host_ack``
        rose
-     - the access is performed again after the reset; a write then lands in
-       the reset registers, and a read returns the value after the reset
+     - if ``host_ack`` rises within three ``clk_host`` cycles of the reset,
+       it may acknowledge the access performed before the reset, with its
+       read data; otherwise the access is performed again after the reset,
+       a write then lands in the reset registers, and a read returns the
+       value after the reset
    * - core reset while ``host_ack`` is high
      - ``host_ack`` and ``host_rdata`` hold until ``host_req`` falls
    * - host reset during an access

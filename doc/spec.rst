@@ -379,10 +379,14 @@ every setting and ``STATUS`` to their reset values, and drops every frame and
 beat in flight. RAM contents are kept. While it is asserted, and until its
 release has passed the synchronizer, ``fft_ready``, ``fc_ready`` and
 ``sb_valid`` are low. The host side keeps running. A host request that meets
-a core reset waits and is served after the reset ends. A request whose
-acknowledge had not yet reached ``host_ack`` when the core reset came is
-performed again after the reset. An acknowledge that has already reached
-``host_ack`` stays high, with its read data, until ``host_req`` falls.
+a core reset waits and is served after the reset ends. The host side learns
+of the core reset through a two-flop synchronizer, so an acknowledge that the
+core raised before the reset and that is already on its way can still reach
+``host_ack`` up to three ``clk_host`` cycles after the reset is asserted,
+with the read data of the access performed before the reset. Any other
+request whose acknowledge had not yet reached ``host_ack`` is performed again
+after the reset. An acknowledge that has reached ``host_ack`` stays high,
+with its read data, until ``host_req`` falls, whatever the core reset does.
 
 A host reset (``rst_host_n``) alone returns the register port to idle and
 holds ``host_ack`` low. An access that the core side has already started is
@@ -437,3 +441,140 @@ The datapath has priority over the host on every RAM. The tone-map reader
 reads one word in four cycles at full rate, and a payload symbol reads one
 estimate bank at a time, so the host finds free cycles on every RAM within a
 few cycles.
+
+Sizing
+------
+
+``LANES`` is the only sizing parameter, and the block is built with
+``LANES = 1``. The plan sets it to the value whose cell count at the first
+synthesis is nearest the estimate of 31,000 cells. The whole block counted
+42,067 cells at ``LANES = 2`` and 31,070 at ``LANES = 1``, so one lane was
+chosen (``runs/01_first_synthesis.rst`` has the counts per unit). With one
+lane the input stage accepts a pair every second cycle and sends its two
+carriers through the lane one after the other, so throughput halves to
+117.5 M carriers/s, as the requirements allow. A 2,048-carrier symbol then
+takes 2,047 cycles, and ``symbol_lane_cycles`` (``LANES`` times the cycles)
+stays within 2,048.
+
+The output buffer follows the lane count. It must hold every beat in flight
+between the issue of a pair and the packer. At one lane the workload keeps
+full rate with 10 entries and not with 8, and 12 are built. At two lanes
+16 are built.
+
+Floorplan
+---------
+
+The layout follows the data flow from west to east. The FFT pins are at the
+west end of a horizontal datapath channel in the south half, the soft-bit
+pins at its east end, and the frame-control pins on the north edge above the
+tone-map logic. Every SRAM faces its pins into the channel that reads it, so
+no bus has to cross a macro.
+
+The die is sized from the synthesized cell area with scan flops, plus 12% for
+tie cells, port buffers, repair and the clock tree, and the SRAMs, at 49%
+utilization of the core less the keep-out and a width 1.3 times the height.
+Utilization counts standard cells without filler plus macros. For the netlist
+of run 03 in ``runs/`` this gives:
+
+.. list-table:: Revision A outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cell area with scan flops, synthesized
+     - 617,136 um2
+   * - SRAM area
+     - 920,385 um2
+   * - die
+     - 2,113.92 x 1,629.18 um (3.444 mm2)
+   * - core margin
+     - 10.08 um
+   * - keep-out
+     - 264.48 um square, x 704.64 to 969.12, on the north edge
+
+The rows, from south to north:
+
+.. list-table:: Macro rows of revision A
+   :header-rows: 1
+
+   * - row
+     - y (um)
+     - contents
+   * - south row
+     - 11.3 to 231.1
+     - ``u_chest_ram0`` (x 10 to 795) and ``u_robust_ram0`` (x 895 to
+       1,580), mirrored so their pins face north, with the south pin window
+       of 100 um between them
+   * - datapath channel
+     - 271.1 to 848.3
+     - input stage, estimator, lane, combiner and packer
+   * - inner row
+     - 888.3 to 1,108.1
+     - ``u_chest_ram1`` and ``u_robust_ram1`` over their south twins, pins
+       facing south
+   * - upper inner row
+     - 1,130.2 to 1,321.6
+     - ``u_tmap_ram2`` (x 10 to 427) and ``u_tmap_ram3`` (x 969 to 1,386),
+       pins facing north
+   * - tone-map channel
+     - 1,321.6 to 1,425.1
+     - frame control, slot lookup, tone-map reader and its read registers
+   * - north row
+     - 1,425.1 to 1,616.4
+     - ``u_tmap_ram0`` and ``u_tmap_ram1``, pins facing south, with the FC
+       pin window and the keep-out between them
+
+Pin-side halos are 40 um and back-side halos 20 um. The register file and the
+host bridge sit in the 100 um column between the west and east macros, above
+the south pin window, which carries the host wires and the tone-map codes
+between the north half and the channel.
+
+.. list-table:: Pin windows
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - ports
+   * - west
+     - Metal3
+     - ``fft_*``, facing the input stage at the channel's west end
+   * - east
+     - Metal3
+     - ``sb_*``, facing the packer at the channel's east end
+   * - north
+     - Metal2, Metal4
+     - ``fc_*``, between ``u_tmap_ram0`` and the keep-out
+   * - south
+     - Metal2, Metal4
+     - ``host_*``, clocks, resets and scan, in the south pin window
+
+Revision B gives up an east strip, so that its core less the keep-out is
+revision A's times 49/55 at the same height. Every macro, the keep-out and
+every north, south and west pin keep revision A's coordinates, since all lie
+west of revision B's east edge less 40 um (the easternmost macro ends at
+x 1,580). East pins keep their order and layer and move with the edge.
+
+Power grid
+----------
+
+Metal1 rails follow the cell rows. TopMetal1 straps, 4 um wide at a 120 um
+pitch for each net, run north to south over the whole block and are its
+supply pins, and the chip connects to them on TopMetal2. The rails join the
+TopMetal1 straps through via stacks. Each SRAM has its supplies on upright
+Metal4 pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on VSS), so 2 um
+Metal5 straps at a 30 um pitch cross every macro and join those pins to the
+TopMetal1 straps. The Metal5 straps take about a fifth of the Metal5 tracks
+over the macros and none elsewhere, so the buses that cross the macro rows
+on Metal5 keep most of the layer.
+
+Clocking
+--------
+
+``clk_core`` clocks everything but the host side of the register port, which
+runs on ``clk_host``. The clock tree is built within the library's fanout
+limit of 8. Each SRAM's clock pin must not arrive later than the registers
+that capture its read data, because the read path leaves less than 1 ns after
+the macro's clock-to-output of 6.5 ns. The flow moves an SRAM clock pin up
+the tree where it would arrive late. The estimator, the lane, the combiner,
+the packer's buffer entries and each settings bank have their own clock gate
+behind ``rxdm_clock_gate``. In scan shift ``scan_en`` opens every gate.
