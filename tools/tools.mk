@@ -1,0 +1,29 @@
+# Tool commands for the Makefile
+
+# Thread counts are pinned, so runs are repeatable and fit a shared machine.
+SYNTH_THREADS := 8
+PNR_THREADS := 8
+EQUIV_THREADS := 8
+
+# synthesis
+# $(call synth_run,NETLIST,STAGE_FOLDER,REPORT_FOLDER,SDC,RTL_FILES,LOG)
+SYNTH_VERSION = $(shell gatesyn --version)
+synth_run = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) 2> $(6) || { tail -n 20 $(6); exit 1; }
+
+# place and route, one stage script a call
+# $(call pnr_run,SCRIPT,LOG)
+PNR_VERSION = $(shell laypnr -version)
+pnr_run = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null || { tail -n 20 $(2); exit 1; }
+
+# equivalence of a netlist with the RTL, scan held off
+# $(call equiv_run,NETLIST,WORK_FOLDER,STAGE_FOLDER,LOG)
+EQUIV_BUDGET_S := 600
+equiv_run = python3 tools/eqcheck.py $(1) --work $(2) --hints $(3) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) \
+  > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; tail -n 1 $(4)
+
+# four-state simulation
+# $(call sim_run,FILE_LIST,TOP,SEED,LOG)
+sim_run = poppy sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# simulator command for scripts that fill in {files} and {top}
+SIM_COMMAND = poppy sim -f {files} --top {top} -nospecify
