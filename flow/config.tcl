@@ -37,6 +37,11 @@ set corner_libs [dict create \
               {*}[lmap master $macro_masters { string cat $kit_dir/libs.ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]] \
     fast [list $kit_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
               {*}[lmap master $macro_masters { string cat $kit_dir/libs.ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]]
+set view_libs [dict create \
+    slow [dict get $corner_libs slow] \
+    typ [list $kit_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             {*}[lmap master $macro_masters { string cat $kit_dir/libs.ref/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib }]] \
+    fast [dict get $corner_libs fast]]
 set rcx_rules $kit_dir/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set site CoreSite
 

@@ -6,7 +6,7 @@ open_stage route
 # The extraction drops the router's patches, so the layout is written first.
 save_stage final
 write_verilog -remove_cells $fill_cells $build_dir/final.v
-write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
 
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $rcx_rules
@@ -21,14 +21,6 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
 report_clock_skew
 report_design_area
-
-# Timing views per corner. The input drive is taken off first, because the model would
-# otherwise count the port's driving cell into every arc.
-set_mode func
-set_drive 0 [all_inputs]
-foreach corner [dict keys $corner_libs] {
-    write_timing_model -scene func_$corner -library_name ${design}_$corner $build_dir/${design}_$corner.lib
-}
 
 exec python3 $root_dir/scripts/merge_gds.py $build_dir/final.def $build_dir/final.gds >@ stdout 2>@ stderr
 exec python3 $root_dir/scripts/layout_png.py $build_dir/final.def $build_dir/final.png >@ stdout 2>@ stderr

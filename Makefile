@@ -1,0 +1,150 @@
+# Nairobi-RXDM build, revision A by default (make REV=B for revision B)
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+REV ?= A
+ifeq ($(REV),A)
+  BUILD := build/rxdm
+  CONFIG := signoff/rxdm.toml
+else ifeq ($(REV),B)
+  BUILD := build/rxdm_revb
+  CONFIG := signoff/rxdm_revb.toml
+else
+  $(error REV must be A or B)
+endif
+
+TOP := rxdm
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/rxdm_func.sdc
+SHIFT_SDC := constraints/rxdm_shift.sdc
+SIGNOFF_JOBS := 8
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+LOGS := $(BUILD)/logs
+
+# Each stage reads the previous stage's database and saves its own in $(BUILD).
+export REVISION := $(REV)
+export BUILD_DIR := $(CURDIR)/$(BUILD)
+export SDC_FUNC := $(CURDIR)/$(FUNC_SDC)
+export SDC_SHIFT := $(CURDIR)/$(SHIFT_SDC)
+export THREADS := $(PNR_THREADS)
+export NETLIST := $(CURDIR)/$(SYNTH_NETLIST)
+
+.PHONY: all synth floorplan pdn place cts route final views signoff floorplan-check bench early ci equiv clean FORCE
+all: final
+
+# Content stamps
+# A stage is redone when the content of its inputs changes, not their dates. The stamp file holds
+# the inputs' hashes and the tool's version, and is rewritten only when these differ.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo "$(2)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS := design.json $(RTL) $(FUNC_SDC) tools/synth.tcl
+
+$(SYNTH_DIR)/synth.inputs: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	mkdir -p $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	$(call synth_run,$@,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/reports,$(FUNC_SDC),$(RTL),$(SYNTH_DIR)/synth.log)
+	cat $(SYNTH_DIR)/reports/summary.txt
+
+synth: $(SYNTH_NETLIST)
+
+# Layout stages
+FLOW_COMMON := flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+# $(call stage,NAME,INPUTS)
+define stage
+$(BUILD)/$(1).inputs: $(2) $(FLOW_COMMON) flow/$(1).tcl FORCE
+	$$(call stamp,$(2) $(FLOW_COMMON) flow/$(1).tcl,$$(PNR_VERSION))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
+	@mkdir -p $(LOGS)
+	$$(call pnr_run,flow/$(1).tcl,$(LOGS)/$(1).log)
+
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call stage,floorplan,$(SYNTH_NETLIST) flow/scan.tcl))
+$(eval $(call stage,pdn,$(BUILD)/floorplan.odb))
+$(eval $(call stage,place,$(BUILD)/pdn.odb flow/scan.tcl))
+$(eval $(call stage,cts,$(BUILD)/place.odb))
+$(eval $(call stage,route,$(BUILD)/cts.odb))
+$(eval $(call stage,final,$(BUILD)/route.odb scripts/merge_gds.py scripts/layout_png.py))
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own. The SDC files go out as committed.
+CORNERS := slow typ fast
+LIBERTY := $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).lib)
+VIEWS := $(BUILD)/views
+HANDOFF := $(addprefix $(BUILD)/final.,gds def v spef lef) $(LIBERTY)
+
+$(BUILD)/views.inputs: $(BUILD)/final.odb $(FLOW_COMMON) flow/views.tcl FORCE
+	$(call stamp,$(BUILD)/final.odb $(FLOW_COMMON) flow/views.tcl,$(PNR_VERSION))
+
+$(LIBERTY) &: $(BUILD)/views.inputs
+	@mkdir -p $(LOGS)
+	for corner in $(CORNERS); do \
+	  export VIEW_CORNER=$$corner; $(call pnr_run,flow/views.tcl,$(LOGS)/views_$$corner.log); \
+	done
+
+views: $(LIBERTY)
+	@for view in $(HANDOFF); do test -s $$view || { echo "missing hand-off view $$view"; exit 1; }; done
+	mkdir -p $(VIEWS)
+	cp $(HANDOFF) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+
+final: views
+
+# Sign-off of both revisions, with the project's own checks
+include tools/checks.mk scripts/checks.mk
+
+REFERENCE_DEF := build/rxdm/final.def
+
+floorplan-check:
+	python3 scripts/check_floorplan.py --revision $(REV) --chains $(BUILD)/scan_chains.json \
+	  $(if $(filter B,$(REV)),--reference $(REFERENCE_DEF)) $(BUILD)/final.def
+
+signoff:
+	$(MAKE) REV=A views
+	$(MAKE) REV=B views
+	signoff run signoff/rxdm.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rxdm_revb.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) REV=A floorplan-check own-checks
+	$(MAKE) REV=B floorplan-check scan-shift clock-report
+
+bench:
+	signoff run signoff/rxdm.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+
+# Early checks of the constraints on the placed design
+early: $(BUILD)/place.odb
+	signoff run $(CONFIG) --early $(BUILD)/place.def -j $(SIGNOFF_JOBS)
+
+# Equivalence of the placed netlist, with scan chains stitched, against the RTL
+equiv: $(BUILD)/place.odb
+	@mkdir -p $(LOGS)
+	$(call equiv_run,$(BUILD)/place.v,build/equiv/$(REV),$(SYNTH_DIR)/stages,$(LOGS)/equiv.log)
+
+# Continuous integration, through global placement of revision A
+ci:
+	signoff run signoff/rxdm.toml --only lock,design,bench,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
+	$(MAKE) REV=A place
+	$(MAKE) REV=A equiv
+	$(MAKE) REV=A early
+	python3 scripts/check_floorplan.py --revision A --chains build/rxdm/scan_chains.json build/rxdm/place.def
+
+clean:
+	rm -rf $(SYNTH_DIR) $(BUILD) build/equiv build/signoff
+
+FORCE:

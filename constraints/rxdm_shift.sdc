@@ -1,0 +1,85 @@
+# rxdm scan shift mode
+
+set shift_period 40.0
+set budget [expr {0.25 * $shift_period}]
+
+# clocks
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+create_clock -name clk_host -period $shift_period [get_ports clk_host]
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Scan shift selects the scan input of every flop and holds every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the reset synchronizers, so the tester drives the flops' resets directly.
+set_case_analysis 1 [get_ports test_mode]
+
+# port environment
+set_load 0.020 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# clk_core interfaces
+set core [at_mean_arrival clk_core]
+
+# west, north and east ports
+set core_inputs [get_ports {fft_valid fft_data[*] fft_pair[*] fft_sym[*]
+  fc_valid fc_link_id[*] fc_map_index[*] fc_robust[*] sb_ready}]
+set core_outputs [get_ports {fft_ready fc_ready sb_valid sb_data[*] sb_count[*] sb_last}]
+set_input_delay {*}$core -max $budget $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max $budget $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+
+# scan chains 0 to 7
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max $budget $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max $budget $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+
+# clk_host interfaces
+set host [at_mean_arrival clk_host]
+
+# south, register port
+set host_inputs [get_ports {host_req host_we host_addr[*] host_wdata[*]}]
+set host_outputs [get_ports {host_ack host_rdata[*]}]
+set_input_delay {*}$host -max $budget $host_inputs
+set_input_delay {*}$host -min 0.0 $host_inputs
+set_output_delay {*}$host -max $budget $host_outputs
+set_output_delay {*}$host -min 0.0 $host_outputs
+
+# scan chain 8
+set_input_delay {*}$host -max $budget [get_ports {scan_in[8]}]
+set_input_delay {*}$host -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$host -max $budget [get_ports {scan_out[8]}]
+set_output_delay {*}$host -min 0.0 [get_ports {scan_out[8]}]
+
+# resets
+set resets [get_ports {rst_core_n rst_host_n}]
+# In test mode the resets bypass their synchronizers and reach the flops directly, so their delay is bounded as in functional mode.
+set_max_delay 8.5 -ignore_clock_latency -from $resets
+# The tester changes the resets only while the clocks are stopped, so they have no hold check.
+set_false_path -hold -from $resets
+
+# clk_core and clk_host crossings
+# Every crossing from clk_core passes a synchronizer or a held bus, so only its delay is bounded.
+set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
+# The two clock ports are driven independently, so a crossing has no hold relation.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
+# Every crossing from clk_host passes a synchronizer or a held bus, so only its delay is bounded.
+set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
+# The two clock ports are driven independently, so a crossing has no hold relation.
+set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
