@@ -129,7 +129,9 @@ register. An access follows the four-phase protocol:
 
 The block samples address, direction and write data once, when it forwards
 the request to the core clock, so the host may change them after ``host_ack``
-rises. An access takes about 12 host cycles when the target is idle.
+rises. A register access raises ``host_ack`` 4 or 5 ``clk_host`` cycles after
+the edge that first samples ``host_req``, and a RAM access waits in addition for
+an idle cycle of its RAM. :doc:`host_port` gives the crossing in detail.
 
 Register map
 ------------

@@ -388,6 +388,9 @@ request whose acknowledge had not yet reached ``host_ack`` is performed again
 after the reset. An acknowledge that has reached ``host_ack`` stays high,
 with its read data, until ``host_req`` falls, whatever the core reset does.
 
+:doc:`host_port` gives the crossing of the register port and the behaviour
+of each reset in detail.
+
 A host reset (``rst_host_n``) alone returns the register port to idle and
 holds ``host_ack`` low. An access that the core side has already started is
 finished, and a write reaches its target exactly as requested. After the host

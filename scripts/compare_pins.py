@@ -25,6 +25,7 @@ class Pin:
     def __init__(self, name):
         self.name = name
         self.ports = []
+        self.supply = False
 
     def box(self):
         boxes = [port_box(port) for port in self.ports]
@@ -106,6 +107,8 @@ def read_def(path):
                 port["orient"] = tokens[index + 5]
                 index += 6
                 continue
+            if token == "USE" and tokens[index + 1] in ("POWER", "GROUND"):
+                pin.supply = True
             if token == "POLYGON":
                 raise SystemExit(f"{path}: pin {pin.name} has a polygon, which this comparison does not read")
             index += 1
@@ -134,7 +137,8 @@ def edge_of(pin, die_box):
 def by_edge(die_box, pins):
     edges = {"north": [], "south": [], "west": [], "east": []}
     for pin in pins.values():
-        edges[edge_of(pin, die_box)].append(pin)
+        if not pin.supply:
+            edges[edge_of(pin, die_box)].append(pin)
     return edges
 
 
@@ -153,6 +157,11 @@ def compare(path_a, path_b):
     edges_a = by_edge(die_a, pins_a)
     edges_b = by_edge(die_b, pins_b)
     faults = []
+
+    # The supply pins are the TopMetal1 straps over the whole block, which the chip joins on
+    # TopMetal2. They belong to no edge and follow each revision's width.
+    supplies = sorted(name for name, pin in pins_a.items() if pin.supply)
+    print(f"supply pins {', '.join(supplies)} not compared: straps over the block, not edge pins")
 
     # same pins, each on the same edge
     for name in sorted(set(pins_a) - set(pins_b)):

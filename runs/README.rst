@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is in ns at the slow corner
+for setup and the fast corner for hold, taken by sign-off on extracted
+parasitics where the stage reached routing, and by the router's own timer
+otherwise. Overflow is global-route overflow against the real track
+capacity, and DRC is the router's count after detailed routing. Area is the
+standard-cell area without filler. The records next to this file give the
+paths, the causes and the fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis, LANES = 2
+     - 13a6c8c
+     - synthesis
+     - -1.10 (ideal clocks)
+     -
+     -
+     -
+     -
+     - 668,000
+     - ``01_first_synthesis.rst``
+   * - synthesis, LANES = 1, depth 12
+     - 6a26c77
+     - synthesis
+     - -1.23 (ideal clocks)
+     -
+     -
+     -
+     -
+     - 617,136 with scan flops
+     - ``01_first_synthesis.rst``
+   * - layout trial 2
+     - 6a26c77 with the register port files
+     - routed, timing and layout items
+     - -3.73 (shift)
+     - -3.73
+     - +0.04
+     - 0
+     - 0
+     - 716,170
+     - ``02_first_layout.rst``
+   * - layout trial 3
+     - a9650f5 with the register port files
+     - routed, timing items
+     - +0.73
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 714,710
+     - ``02_first_layout.rst``
