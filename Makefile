@@ -138,11 +138,9 @@ equiv: $(BUILD)/place.odb
 
 # Continuous integration, through global placement of revision A
 ci:
-	signoff run signoff/rxdm.toml --only lock,design,bench,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
-	$(MAKE) REV=A place
-	$(MAKE) REV=A equiv
-	$(MAKE) REV=A early
-	python3 scripts/check_floorplan.py --revision A --chains build/rxdm/scan_chains.json build/rxdm/place.def
+	signoff run signoff/rxdm.toml --only lock,design,bench,mutants --out build/signoff/ci -j $(SIGNOFF_JOBS)
+	$(MAKE) REV=A place equiv early
+	python3 scripts/check_floorplan.py --revision A --chains $(BUILD)/scan_chains.json $(BUILD)/place.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD) build/equiv build/signoff

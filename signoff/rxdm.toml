@@ -65,3 +65,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+# The extra rules run on one core for over half an hour on this die, and a release of over
+# 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false

@@ -1,5 +1,4 @@
 # Synthesis of rxdm at the slow corner
-# Arguments: netlist, stage folder, report folder, SDC, then the RTL files.
 
 lassign $argv netlist stages reports sdc
 set rtl [lrange $argv 4 end]
@@ -24,14 +23,14 @@ foreach macro $macros {
 }
 
 # Every register must map to a flop with a scan twin (sg13g2_dfrbp_1 to sg13g2_sdfrbp_1 and so on),
-# so scan flops are left to the scan swap. Latches, three-state cells, delay cells and the plain clock
-# gate are barred as well.
+# and the scan flops themselves are left to the scan swap after the floorplan. Latches, three-state
+# cells, delay cells and the clock gate without a test enable are barred too.
 set_dont_use {sg13g2_sdfbbp_1 sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1
   sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dlygate4sd* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_sighold}
 
-# registers
 # Registers that are constant or equal from reset on stay, so that every register of the RTL has its
-# own flop for the equivalence and register checks. Each flop stores the RTL's value, not its complement.
+# own flop for the equivalence and register checks. A flop stores the RTL's value, not its complement,
+# except where a register resets to 1 and only flops with a clear exist.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

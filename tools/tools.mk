@@ -21,9 +21,3 @@ EQUIV_BUDGET_S := 600
 equiv_run = python3 tools/eqcheck.py $(1) --work $(2) --hints $(3) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) \
   > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; tail -n 1 $(4)
 
-# four-state simulation
-# $(call sim_run,FILE_LIST,TOP,SEED,LOG)
-sim_run = poppy sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
-
-# simulator command for scripts that fill in {files} and {top}
-SIM_COMMAND = poppy sim -f {files} --top {top} -nospecify
