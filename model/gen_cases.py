@@ -492,6 +492,8 @@ def errors():
     case.frame_control(link, 0)
     points = case.symbol_points(codes, False)
     for p in range(8):
+        if p == 2:
+            case.pair(rx.OTHER, 2, junk())
         if p == 4:
             case.pair(rx.PAYLOAD, 6, junk())
         case.pair(rx.PAYLOAD, p, case.payload_pair(response, points, p, PAYLOAD_NOISE))
@@ -597,6 +599,17 @@ def host():
     case.frame_control(0x6D4, 3)
     case.payload(response, codes)
     case.payload(response, codes, last=True)
+    case.status(0)
+
+    case.mark("metric_clamp")
+    case.write(rx.SLOT_BASE + 1, slot_word(0x6D5, 4, 3))
+    case.write(rx.NOISE_BASE + 3, 1)
+    case.load_map(3, [3] * 8)
+    for carrier in range(8):
+        case.write(rx.ESTIMATE_BASE + carrier, 1000 | 1 << 16)
+    case.frame_control(0x6D5, 4)
+    for p in range(4):
+        case.pair(rx.LAST_PAYLOAD, p, [(131, 56 + 2 * p), (131, 57 + 2 * p)])
     case.status(0)
     return case
 
