@@ -127,6 +127,7 @@ set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.15
+set sram_clock_margin 0.15
 set setup_margin 0.0
 set hold_margin 0.1
 

@@ -11,6 +11,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] \
 repair_clock_nets
 
 # SRAM clock pins no later than their read registers
+# The read path leaves under 1 ns after the macro's clock-to-output, so each SRAM clock pin
+# is moved up the tree until it leads its read registers by a margin. Repair and routing
+# later shift the arrivals by up to about 0.12 ns.
 proc pin_latency {pin scene} {
     with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
     if {[regexp {\(clk_[a-z]+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
@@ -74,7 +77,8 @@ proc sram_clock_check {scene pull} {
                 continue
             }
             set latency [pin_latency [get_pins $pin_name] $scene]
-            for {set step 0} {$pull && $latency > $earliest && $step < 3 && [pull_clock_pin $pin_name]} {incr step} {
+            set target [expr {$earliest - ($pull ? $::sram_clock_margin : 0.0)}]
+            for {set step 0} {$pull && $latency > $target && $step < 3 && [pull_clock_pin $pin_name]} {incr step} {
                 estimate_parasitics -placement
                 set latency [pin_latency [get_pins $pin_name] $scene]
             }
