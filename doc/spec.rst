@@ -476,8 +476,8 @@ no bus has to cross a macro.
 The die is sized from the synthesized cell area with scan flops, plus 12% for
 tie cells, port buffers, repair and the clock tree, and the SRAMs, at 49%
 utilization of the core less the keep-out and a width 1.3 times the height.
-Utilization counts standard cells without filler plus macros. For the netlist
-of run 03 in ``runs/`` this gives:
+Utilization counts standard cells without filler plus macros. For the
+netlist of the sign-off build (``runs/03_signoff.rst``) this gives:
 
 .. list-table:: Revision A outline
    :header-rows: 1
@@ -485,15 +485,15 @@ of run 03 in ``runs/`` this gives:
    * - item
      - value
    * - cell area with scan flops, synthesized
-     - 617,136 um2
+     - 614,956 um2
    * - SRAM area
      - 920,385 um2
    * - die
-     - 2,113.92 x 1,629.18 um (3.444 mm2)
+     - 2,112.00 x 1,625.40 um (3.433 mm2)
    * - core margin
      - 10.08 um
    * - keep-out
-     - 264.48 um square, x 704.64 to 969.12, on the north edge
+     - 264.00 um square, x 703.68 to 967.68, on the north edge
 
 The rows, from south to north:
 
@@ -509,21 +509,21 @@ The rows, from south to north:
        1,580), mirrored so their pins face north, with the south pin window
        of 100 um between them
    * - datapath channel
-     - 271.1 to 848.3
+     - 271.1 to 844.5
      - input stage, estimator, lane, combiner and packer
    * - inner row
-     - 888.3 to 1,108.1
+     - 884.5 to 1,104.3
      - ``u_chest_ram1`` and ``u_robust_ram1`` over their south twins, pins
        facing south
    * - upper inner row
-     - 1,130.2 to 1,321.6
-     - ``u_tmap_ram2`` (x 10 to 427) and ``u_tmap_ram3`` (x 969 to 1,386),
+     - 1,126.4 to 1,317.8
+     - ``u_tmap_ram2`` (x 10 to 427) and ``u_tmap_ram3`` (x 968 to 1,384),
        pins facing north
    * - tone-map channel
-     - 1,321.6 to 1,425.1
+     - 1,317.8 to 1,421.3
      - frame control, slot lookup, tone-map reader and its read registers
    * - north row
-     - 1,425.1 to 1,616.4
+     - 1,421.3 to 1,612.6
      - ``u_tmap_ram0`` and ``u_tmap_ram1``, pins facing south, with the FC
        pin window and the keep-out between them
 
@@ -552,7 +552,8 @@ between the north half and the channel.
      - ``host_*``, clocks, resets and scan, in the south pin window
 
 Revision B gives up an east strip, so that its core less the keep-out is
-revision A's times 49/55 at the same height. Every macro, the keep-out and
+revision A's times 49/55 at the same height. Its die is 1,888.32 x 1,625.40 um
+(3.069 mm2), 223.68 um narrower than revision A's. Every macro, the keep-out and
 every north, south and west pin keep revision A's coordinates, since all lie
 west of revision B's east edge less 40 um (the easternmost macro ends at
 x 1,580). East pins keep their order and layer and move with the edge.
