@@ -138,7 +138,7 @@ equiv: $(BUILD)/place.odb
 
 # Continuous integration, through global placement of revision A
 ci:
-	signoff run signoff/rxdm.toml --only lock,design,bench,mutants --out build/signoff/ci -j $(SIGNOFF_JOBS)
+	signoff run signoff/rxdm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_JOBS)
 	$(MAKE) REV=A place equiv early
 	python3 scripts/check_floorplan.py --revision A --chains $(BUILD)/scan_chains.json $(BUILD)/place.def
 

@@ -445,6 +445,16 @@ reads one word in four cycles at full rate, and a payload symbol reads one
 estimate bank at a time, so the host finds free cycles on every RAM within a
 few cycles.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit c1fd1c1. From there on an RTL change needs a
+reason from a report, a review or a failing test, and revision B is built
+from the same netlist. Synthesis warns that a few array reads in the input
+queue, the combiner and the packer could pass the end of their arrays. Their
+pointers wrap before the end, so no such read happens, and the equivalence
+check takes those reads as free values.
+
 Sizing
 ------
 

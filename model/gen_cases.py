@@ -609,7 +609,7 @@ def host():
         case.write(rx.ESTIMATE_BASE + carrier, 1000 | 1 << 16)
     case.frame_control(0x6D5, 4)
     for p in range(4):
-        case.pair(rx.LAST_PAYLOAD, p, [(131, 56 + 2 * p), (131, 57 + 2 * p)])
+        case.pair(rx.LAST_PAYLOAD, p, [(131, 56 + 2 * p), (-57 - 2 * p, 131)])
     case.status(0)
     return case
 
