@@ -62,3 +62,23 @@ paths, the causes and the fixes.
      - 0
      - 714,710
      - ``02_first_layout.rst``
+   * - sign-off, revision A
+     - 16987ee
+     - sign-off, every check passed
+     - +0.847
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 712,471
+     - ``03_signoff.rst``
+   * - sign-off, revision B
+     - 16987ee
+     - ``SIGNOFF PASS``
+     - +0.823
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 713,139
+     - ``03_signoff.rst``
