@@ -87,8 +87,9 @@ First review
      - serious
      - A 100 um tone-map channel with 20 um halos, and every SRAM output
        register placed near its pin.
-     - capacitance of every SRAM ``A_DOUT`` net after global routing, then
-       sign-off's electrical items
+     - sign-off's electrical items on both routed revisions, which hold
+       every ``A_DOUT`` pin to its 64 fF limit at every corner, and the
+       clock report's SRAM read margins (``runs/03_signoff.rst``)
    * - R9
      - ``cells = 62000`` allows 93,000 cells at synthesis under the 1.5
        ratio.
@@ -103,8 +104,8 @@ First review
      - serious
      - Halos lie outside the channel, the register file moves to the gap
        column, and the lanes spread east.
-     - global placement of both revisions with channel density and global
-       route overflow
+     - placement and global routing of both revisions, with no overflow
+       against the real track capacity (``runs/03_signoff.rst``)
    * - R11
      - One die-area limit cannot judge both outlines.
      - serious
