@@ -67,7 +67,8 @@ Results
      - 2,249,740
 
 Both revisions have the same function figures: testbench line and branch
-coverage 99.1% and 98.3%, mutants 28 of 30 and 18 of 20 caught, and the
+coverage 99.1% and 98.3%, mutants 28 of 30 and 18 of 20 caught (29 of 30
+after the clamp vectors of commit 155e537), and the
 workload figures ``symbol_lane_cycles`` 2,047 and ``fc_to_payload_cycles`` 1.
 The IR drop is taken with every TopMetal1 strap as an ideal supply, which is
 how the chip feeds the block from TopMetal2, so the chip's own grid must keep
@@ -79,6 +80,23 @@ routed netlist, the four-state reset check on the RTL and the netlist, the
 clock report at the slow and fast corners, and the pin comparison (north,
 south and west pins identical, east order and layers kept, east edge moved by
 -223.68 um). Each was also run on its bad input and failed there.
+
+Clean build
+-----------
+
+``make signoff`` then ran in a fresh clone of commit 496cebf with an empty
+build folder and an empty home directory. It synthesized the netlist again
+(30,584 cells, the same as before), laid out both revisions, and ran
+``signoff`` on each and the project's own checks. Revision A gave
+``SIGNOFF PASS rxdm: 29 passed``, with every figure equal to the recorded
+ones (``record: 17 of 17 items passed``) and 29 of 30 and 18 of 20 mutants
+caught. The lock check is N/A in a clone that stands alone.
+
+Revision B gave ``SIGNOFF PASS rxdm_revb: 30 passed``, with its frozen pin
+order, its die-area goal and its recorded figures all met. The floorplan
+check, the scan shift through all nine chains, the four-state reset check,
+the clock report at both corners and the pin comparison passed on both
+revisions, and each of these failed on its bad input in the same run.
 
 Not checked: the kit's extra DRC rules, which this configuration leaves out as
 a release of this size does (they were clean on trial 3), and the SRAMs'

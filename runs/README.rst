@@ -82,3 +82,13 @@ paths, the causes and the fixes.
      - 0
      - 713,139
      - ``03_signoff.rst``
+   * - ``make signoff`` in a clean clone, both revisions
+     - 496cebf
+     - ``SIGNOFF PASS`` for A and B, own checks passed
+     - +0.847, +0.823
+     - 0
+     - +0.056, +0.089
+     - 0
+     - 0
+     - 712,471, 713,139
+     - ``03_signoff.rst``
