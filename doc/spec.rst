@@ -499,7 +499,9 @@ netlist of the sign-off build (``runs/03_signoff.rst``) this gives:
    * - SRAM area
      - 920,385 um2
    * - die
-     - 2,112.00 x 1,625.40 um (3.433 mm2)
+     - 2,112.00 x 1,625.40 um, ``die_area_um2`` 3,432,845
+   * - routed cell area without filler
+     - 712,471 um2, with the SRAMs 49.9% of the core less the keep-out
    * - core margin
      - 10.08 um
    * - keep-out
