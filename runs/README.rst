@@ -23,7 +23,7 @@ paths, the causes and the fixes.
      - area (um2)
      - record
    * - first synthesis, LANES = 2
-     - 13a6c8c
+     - working tree of 13a6c8c, register port files not yet committed
      - synthesis
      - -1.10 (ideal clocks)
      -
@@ -33,7 +33,7 @@ paths, the causes and the fixes.
      - 668,000
      - ``01_first_synthesis.rst``
    * - synthesis, LANES = 1, depth 12
-     - 6a26c77
+     - 6a26c77 with the register port files
      - synthesis
      - -1.23 (ideal clocks)
      -
