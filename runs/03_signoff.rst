@@ -98,6 +98,14 @@ check, the scan shift through all nine chains, the four-state reset check,
 the clock report at both corners and the pin comparison passed on both
 revisions, and each of these failed on its bad input in the same run.
 
-Not checked: the kit's extra DRC rules, which this configuration leaves out as
-a release of this size does (they were clean on trial 3), and the SRAMs'
-insides, which the kit's views give as black boxes.
+The sign-off configuration leaves out the kit's extra DRC rules, as a release
+of this size does. A separate DRC run with them on the same layouts, from a
+copy of each configuration without that setting, passed on both revisions:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3336 s    (revision A)
+   PASS  drc          3 of 3 items passed, 2949 s    (revision B)
+
+Not checked: metal density, since the block carries no metal fill, and the
+SRAMs' insides, which the kit's views give as black boxes.
