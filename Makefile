@@ -36,7 +36,7 @@ export SDC_SHIFT := $(CURDIR)/$(SHIFT_SDC)
 export THREADS := $(PNR_THREADS)
 export NETLIST := $(CURDIR)/$(SYNTH_NETLIST)
 
-.PHONY: all synth floorplan pdn place cts route final views signoff floorplan-check bench early ci equiv clean FORCE
+.PHONY: all synth floorplan pdn place cts route final views signoff floorplan-check floorplan-check-bad bench early ci equiv clean FORCE
 all: final
 
 # Content stamps
@@ -82,7 +82,7 @@ $(eval $(call stage,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call stage,place,$(BUILD)/pdn.odb flow/scan.tcl))
 $(eval $(call stage,cts,$(BUILD)/place.odb))
 $(eval $(call stage,route,$(BUILD)/cts.odb))
-$(eval $(call stage,final,$(BUILD)/route.odb scripts/merge_gds.py scripts/layout_png.py))
+$(eval $(call stage,final,$(BUILD)/route.odb scripts/merge_gds.py scripts/layout_png.py scripts/abstract_keepout.py))
 
 # Hand-off views and their check
 include flow/views.mk
@@ -98,13 +98,24 @@ floorplan-check:
 	python3 scripts/check_floorplan.py --revision $(REV) --chains $(BUILD)/scan_chains.json \
 	  $(if $(filter B,$(REV)),--reference $(REFERENCE_DEF)) $(BUILD)/final.def
 
+# The same check on the final DEF with the keep-out's Metal3 blockage taken out
+FLOORPLAN_BAD := build/checks/$(notdir $(BUILD))/floorplan_bad
+
+floorplan-check-bad:
+	@mkdir -p $(FLOORPLAN_BAD)
+	sed -f tests/cases/bad_floorplan_keepout.sed $(BUILD)/final.def > $(FLOORPLAN_BAD)/final.def
+	! cmp -s $(BUILD)/final.def $(FLOORPLAN_BAD)/final.def
+	! python3 scripts/check_floorplan.py --revision $(REV) --chains $(BUILD)/scan_chains.json \
+	  $(if $(filter B,$(REV)),--reference $(REFERENCE_DEF)) $(FLOORPLAN_BAD)/final.def > $(FLOORPLAN_BAD)/result.txt
+	grep '^MISS  routing blockage on Metal3 over the keep-out' $(FLOORPLAN_BAD)/result.txt
+
 signoff:
 	$(MAKE) REV=A views
 	$(MAKE) REV=B views
 	signoff run signoff/rxdm.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/rxdm_revb.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) REV=A floorplan-check own-checks
-	$(MAKE) REV=B floorplan-check scan-shift clock-report
+	$(MAKE) REV=A floorplan-check floorplan-check-bad own-checks
+	$(MAKE) REV=B floorplan-check floorplan-check-bad scan-shift clock-report
 
 bench:
 	signoff run signoff/rxdm.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)

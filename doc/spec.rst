@@ -505,7 +505,8 @@ netlist of the sign-off build (``runs/03_signoff.rst``) this gives:
    * - core margin
      - 10.08 um
    * - keep-out
-     - 264.00 um square, x 703.68 to 967.68, on the north edge
+     - 264.00 um square, x 703.68 to 967.68, on the north edge, blocked for
+       placement and for routing on Metal1 to TopMetal1
 
 The rows, from south to north:
 
@@ -562,6 +563,19 @@ between the north half and the channel.
    * - south
      - Metal2, Metal4
      - ``host_*``, clocks, resets and scan, in the south pin window
+
+The keep-out is left to the chip's process monitor on every layer that the
+block uses. Routing blockages on Metal1 to TopMetal1 cover the same square as
+the placement blockage, so the block's signal routes, rails and Metal5 and
+TopMetal1 straps all stay out of it. The monitor is a small group of the kit's
+standard cells. It needs Metal1 for its rails, Metal2 and Metal3 for local
+wiring, a via stack from the chip's TopMetal2 down through TopMetal1 for its
+supply, and Metal2 to Metal4 for its wires out through the north edge, so no
+layer below TopMetal2 can be shared. The four TopMetal1 straps that would
+cross the square end 1.64 um (one TopMetal1 spacing) south of it, and the
+abstract leaves the square open on all six layers. Signals between the FC
+pins and the tone-map logic east of the square run round its south side,
+through the tone-map channel.
 
 Revision B gives up an east strip, so that its core less the keep-out is
 revision A's times 49/55 at the same height. Its die is 1,888.32 x 1,625.40 um

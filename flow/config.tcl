@@ -71,6 +71,7 @@ set core_margin 10.08
 set area_allowance 1.12
 set keepout_side_fraction [expr {1.0 / 8}]
 set keepout_west_fraction [expr {1.0 / 3}]
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set halo_pin 40.0
 set halo_back 20.0
 set halo_side 20.0

@@ -8,6 +8,10 @@ save_stage final
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
 
+# The bloated abstract covers the whole outline, the keep-out too, so the square is opened
+# again on the layers that the monitor gets.
+exec python3 $root_dir/scripts/abstract_keepout.py $build_dir/final.lef $build_dir/final.def >@ stdout 2>@ stderr
+
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef

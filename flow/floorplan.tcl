@@ -201,6 +201,15 @@ foreach {inst x y orient halo} $macro_plan {
 odb::dbBlockage_create $block [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * $dbu)}] \
     [expr {round($keepout_x1 * $dbu)}] [expr {round($die_height * $dbu)}]
 cut_rows_in $keepout_x0 $keepout_y0 $keepout_x1 $die_height
+
+# The monitor's cells, supply stack and wires out need every layer up to TopMetal1 there,
+# so the block's routing and grid are kept out of the square as well.
+set tech [$db getTech]
+foreach layer_name $keepout_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * $dbu)}] \
+        [expr {round($keepout_x1 * $dbu)}] [expr {round($die_height * $dbu)}]
+}
 puts [format "Keep-out x %.2f to %.2f, y %.2f to %.2f" $keepout_x0 $keepout_x1 $keepout_y0 $die_height]
 
 # Pin windows {low high} along their edge

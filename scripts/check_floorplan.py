@@ -23,6 +23,7 @@ MACRO_ROWS = {
     "u_tmap_ram1": ("RM_IHPSG13_1P_512x32_c2_bm_bist", "N", "north"),
 }
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+KEEPOUT_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 TOLERANCE = 0.01
 
 
@@ -49,6 +50,7 @@ foreach name {aspect_ratio keepout_side_fraction keepout_west_fraction halo_pin 
     puts "[quote $name]: [set $name],"
 }
 puts "\"signal_layers\": [quote $signal_layers],"
+puts "\"keepout_layers\": \[[join [lmap l $keepout_layers {quote $l}] ,]\],"
 puts "\"scan_first_stage_pattern\": [quote $scan_first_stage_pattern],"
 puts "\"scan_twins\": \[[join [lmap {k v} $scan_twins {quote $v}] ,]\]"
 puts "}"
@@ -145,6 +147,12 @@ def read_def(path):
                              section(text, "BLOCKAGES")):
         blockages.append((bool(match.group(1)), [int(value) / scale for value in match.groups()[1:]]))
     layout["blockages"] = blockages
+    layout["layer_blockages"] = [
+        (match.group(1), [int(value) / scale for value in match.groups()[1:]])
+        for match in re.finditer(r"- LAYER (\S+)(?: \+ \S+)* RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                 section(text, "BLOCKAGES"))]
+    layout["shapes"] = wire_shapes(section(text, "SPECIALNETS"), scale, special=True) + \
+        wire_shapes(section(text, "NETS"), scale, special=False)
 
     nets = {}
     for match in re.finditer(r"^\s*- (\S+)(.*?);", section(text, "NETS"), re.S | re.M):
@@ -155,6 +163,28 @@ def read_def(path):
     layout["nets"] = nets
     layout["special_layers"] = sorted(set(re.findall(r"(?:ROUTED|NEW|RECT|POLYGON) (\w+)", section(text, "SPECIALNETS"))))
     return layout
+
+
+def wire_shapes(text, scale, special):
+    """Boxes of the routed segments on each layer, from a NETS or SPECIALNETS section, by their centre lines
+    for signal nets."""
+    shapes = []
+    point = r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)"
+    width = r" (\d+)(?: \+ SHAPE \w+)?" if special else r"()(?: TAPER| TAPERRULE \S+| STYLE \d+)*"
+    segment = re.compile(rf"(?:ROUTED|NEW) (\w+){width} {point} {point}")
+    for match in segment.finditer(text):
+        layer, half = match.group(1), int(match.group(2) or 0) // 2
+        x0, y0 = match.group(3), match.group(4)
+        x1 = x0 if match.group(5) == "*" else match.group(5)
+        y1 = y0 if match.group(6) == "*" else match.group(6)
+        xa, xb = sorted((int(x0), int(x1)))
+        ya, yb = sorted((int(y0), int(y1)))
+        # Special wires end flush with their points, so they only widen across their run.
+        across_x = half if xa == xb else 0
+        across_y = half if ya == yb else 0
+        shapes.append((layer, ((xa - across_x) / scale, (ya - across_y) / scale,
+                               (xb + across_x) / scale, (yb + across_y) / scale)))
+    return shapes
 
 
 # Geometry
@@ -277,6 +307,17 @@ def run_checks(layout, reference, settings, sizes, args, report):
         report.check(not inside, f"keep-out empty ({len(inside)} instances inside{': ' + inside[0] if inside else ''})")
         cut = [row for row in layout["rows"] if overlaps((row[0], row[1], row[2], row[1] + 3.78), keepout)]
         report.check(not cut, f"no rows under the keep-out ({len(cut)} found)")
+
+        # Routing blockages for the monitor, and no shape of the block on those layers
+        report.check(tuple(settings["keepout_layers"]) == KEEPOUT_LAYERS,
+                     f"keep-out layers in the settings: {' '.join(settings['keepout_layers'])}")
+        blocked = {layer for layer, box in layout["layer_blockages"]
+                   if all(abs(a - b) < TOLERANCE for a, b in zip(box, keepout))}
+        for layer in KEEPOUT_LAYERS:
+            report.check(layer in blocked, f"routing blockage on {layer} over the keep-out")
+        crossing = [(layer, box) for layer, box in layout["shapes"] if layer in KEEPOUT_LAYERS and overlaps(box, keepout)]
+        report.check(not crossing, f"no wire or strap on {KEEPOUT_LAYERS[0]} to {KEEPOUT_LAYERS[-1]} in the keep-out "
+                     f"({len(crossing)} found{': ' + crossing[0][0] if crossing else ''})")
 
     # Utilization over the core less the keep-out
     cell_area = 0.0

@@ -1,0 +1,2 @@
+# Removes the Metal3 routing blockage over the keep-out
+/^ *- LAYER Metal3 RECT /d
