@@ -36,7 +36,7 @@ export SDC_SHIFT := $(CURDIR)/$(SHIFT_SDC)
 export THREADS := $(PNR_THREADS)
 export NETLIST := $(CURDIR)/$(SYNTH_NETLIST)
 
-.PHONY: all synth floorplan pdn place cts route final views signoff floorplan-check floorplan-check-bad bench early ci equiv clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final views signoff floorplan-check floorplan-check-bad bench early ci equiv clean FORCE
 all: final
 
 # Content stamps
@@ -82,7 +82,8 @@ $(eval $(call stage,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call stage,place,$(BUILD)/pdn.odb flow/scan.tcl))
 $(eval $(call stage,cts,$(BUILD)/place.odb))
 $(eval $(call stage,route,$(BUILD)/cts.odb))
-$(eval $(call stage,final,$(BUILD)/route.odb scripts/merge_gds.py scripts/layout_png.py scripts/abstract_keepout.py))
+$(eval $(call stage,eco,$(BUILD)/route.odb))
+$(eval $(call stage,final,$(BUILD)/eco.odb scripts/merge_gds.py scripts/layout_png.py scripts/abstract_keepout.py))
 
 # Hand-off views and their check
 include flow/views.mk

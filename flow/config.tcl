@@ -137,6 +137,11 @@ set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Post-route ECO
+# Extraction here takes the rules' nominal model, and sign-off's fast corner about 11% less
+# wire capacitance, so hold is repaired to a small margin.
+set eco_hold_margin 0.02
+
 # Shared steps
 
 proc read_lefs {} {
@@ -192,7 +197,7 @@ proc open_stage {stage} {
     set_thread_count $threads
     read_libs
     read_db $build_dir/$stage.odb
-    set ::clock_tree_built [expr {$stage in {cts route final}}]
+    set ::clock_tree_built [expr {$stage in {cts route eco final}}]
     read_constraints [expr {$::clock_tree_built ? {func shift} : {func}}]
     set_wire_estimates
     set_dont_use $dont_use

@@ -1,7 +1,7 @@
 # Hand-off views: DEF, netlist, abstract, parasitics, GDS and a picture
 
 source [file join [file dirname [info script]] config.tcl]
-open_stage route
+open_stage eco
 
 # The extraction drops the router's patches, so the layout is written first.
 save_stage final
