@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as kdb
@@ -43,12 +44,31 @@ def load(path, lefs, layer_map):
     return layout
 
 
+def add_congestion(view, layout, top, report):
+    text = open(report, encoding="utf-8").read()
+    boxes = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)
+    marker = layout.layer(kdb.LayerInfo(1000, 0, "CONGESTION"))
+    for x0, y0, x1, y1 in boxes:
+        # Each box is one gcell, a few microns wide, so it is drawn larger to stay visible.
+        box = kdb.DBox(float(x0), float(y0), float(x1), float(y1)).enlarged(6.0, 6.0)
+        top.shapes(marker).insert(box)
+    props = kdb.LayerPropertiesNode() if hasattr(kdb, "LayerPropertiesNode") else klay.LayerPropertiesNode()
+    props.source = "1000/0@1"
+    props.name = "CONGESTION"
+    props.fill_color = 0xff0000
+    props.frame_color = 0xff0000
+    props.dither_pattern = 0
+    view.insert_layer(view.end_layers(), props)
+    print(f"{len(boxes)} congested gcell edges drawn")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="DEF or GDS file")
     parser.add_argument("png", help="picture to write")
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
     parser.add_argument("--layers", default="", help="comma-separated layer names to show, default all")
+    parser.add_argument("--congestion", help="global router's congestion report, drawn as red boxes")
     args = parser.parse_args()
 
     lefs, layer_map, properties = kit_paths()
@@ -71,6 +91,8 @@ def main():
             props = node.current()
             props.visible = props.name.split(".")[0] in wanted if props.name else False
             node.next()
+    if args.congestion:
+        add_congestion(view, layout, top, args.congestion)
     view.max_hier()
     view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
     view.save_image(args.png, args.width, height)
