@@ -64,6 +64,7 @@
       "+test=stall",
       "+test=reset_core",
       "+test=reset_host",
+      "+test=reset_host +period_ns=39.9 +host_phase_ns=3.914",
       "+test=collide"
     ]
   },

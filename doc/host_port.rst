@@ -163,3 +163,22 @@ level stays low for at least two ``clk_host`` cycles, because the reset
 synchronizer holds the bridge that long after the pin is released, and two
 ``clk_host`` cycles are longer than one ``clk_core`` cycle, so the core always
 sees the drop.
+
+Clock ratio
+-----------
+
+The bridge needs no fixed relation between the two clocks, and ``clk_host``
+may run as slowly as the system needs, because every level of the handshake is
+held until the other side has answered. The one limit is at the top:
+``clk_host`` must not run faster than twice ``clk_core``. The core has to see
+the request level fall after a host reset, so that it withholds or drops the
+acknowledge of the access that the reset cut short. That low lasts at least two ``clk_host``
+cycles, which covers a full ``clk_core`` cycle only up to this ratio.
+
+The engaged level covers the whole access, not only its start and its
+acknowledge. A host reset just before the core finishes an access leaves an
+acknowledge on its way to the host side, and when ``clk_host`` is close to
+``clk_core`` or faster, the host side could otherwise forward a new request
+before it sees that acknowledge. The testbench checks host resets at the edge
+of the range, with ``clk_host`` at 50 MHz and ``clk_core`` slowed to about
+25 MHz.

@@ -608,3 +608,9 @@ the macro's clock-to-output of 6.5 ns. The flow moves an SRAM clock pin up
 the tree where it would arrive late. The estimator, the lane, the combiner,
 the packer's buffer entries and each settings bank have their own clock gate
 behind ``rxdm_clock_gate``. In scan shift ``scan_en`` opens every gate.
+
+The two clocks are asynchronous. ``clk_host`` may run at any frequency up to
+50 MHz, at which the register port is timed, as long as it is at most twice the
+``clk_core`` frequency. With ``clk_core`` at 117.5 MHz the 50 MHz limit is the
+one that applies, and the ratio matters only for a ``clk_core`` below 25 MHz.
+:doc:`host_port` gives the reason.
