@@ -29,9 +29,10 @@ LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
 xcheck_run = { printf '%s\n' $(1) $(MODELS) scripts/xcheck_tb.sv > $(2).f && \
   $(GATE_SIM) -f $(2).f --top rxdm_xcheck_tb +stim=$(XCHECK_STIM) > $(2) 2>&1; }
 
-.PHONY: own-checks scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad clock-report clock-report-bad
+.PHONY: own-checks scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad clock-report clock-report-bad \
+  read-check read-check-bad
 
-own-checks: scan-shift xcheck clock-report pins scan-shift-bad xcheck-bad clock-report-bad pins-bad
+own-checks: scan-shift xcheck clock-report pins read-check scan-shift-bad xcheck-bad clock-report-bad pins-bad read-check-bad
 
 # A *-bad target runs its check on a broken input from tests/cases. It passes only when the
 # check fails there, and on the fault that was put in.
@@ -87,3 +88,31 @@ clock-report-bad:
 	  CLOCK_SDC="constraints/rxdm_func.sdc tests/cases/bad_clock_sram_late.sdc" \
 	  $(LAYOUT_RUN) -log $(CHECKS)/clock_bad.log scripts/clock_report.tcl > $(CHECKS)/clock_bad.txt
 	grep -m 3 'after its capture register' $(CHECKS)/clock_bad.txt
+
+# Robust buffer data taken by the combiner only two cycles after its read enable, checked by a
+# module bound into the RTL while the testbench runs. The errors and host runs carry no robust
+# frame, and a run without a checked read fails.
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+READ_CHECK_RUNS := workload short robust_align edges backpressure stall reset_core reset_host collide
+
+# $(call read_check_run,DESIGN_FILES,FOLDER,RUN)
+read_check_run = { printf '%s\n' $(1) $(MODELS) $(BENCH_FILES) scripts/combine_read_check.sv > $(2)/files.f && \
+  $(GATE_SIM) -f $(2)/files.f --top $(BENCH_TOP) +test=$(3) > $(2)/$(3).log 2>&1; }
+
+read-check:
+	@mkdir -p $(CHECKS)/read_check
+	for run in $(READ_CHECK_RUNS); do \
+	  $(call read_check_run,$(RTL),$(CHECKS)/read_check,$$run) || { tail -n 20 $(CHECKS)/read_check/$$run.log; failed=1; }; \
+	  sed -n "s/^READ CHECK: /$$run: /p" $(CHECKS)/read_check/$$run.log | grep . || failed=1; \
+	done; exit $${failed:-0}
+
+READ_CHECK_BAD_FILE := rtl/rxdm_combine.sv
+READ_CHECK_BAD_COPY = $(CHECKS)/read_check_bad/$(notdir $(READ_CHECK_BAD_FILE))
+
+read-check-bad:
+	@mkdir -p $(CHECKS)/read_check_bad
+	sed -f tests/cases/bad_combine_read.sed $(READ_CHECK_BAD_FILE) > $(READ_CHECK_BAD_COPY)
+	! cmp -s $(READ_CHECK_BAD_FILE) $(READ_CHECK_BAD_COPY)
+	! $(call read_check_run,$(patsubst $(READ_CHECK_BAD_FILE),$(READ_CHECK_BAD_COPY),$(RTL)),$(CHECKS)/read_check_bad,robust_align)
+	grep -m 3 'READ CHECK FAIL: drain takes buffer 0 data without a read enabled' $(CHECKS)/read_check_bad/robust_align.log
