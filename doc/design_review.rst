@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by engineers who had only the
 requirements and the plan, and a second set of cases was raised later against
-the plan and the specification. Each finding below has the case that failed,
+the plan and the specification. A third set was raised against the signed-off
+layout, the flow and the testbench. Each finding below has the case that failed,
 its severity, the change made (or the reason for none) and the test or run
 that covers it. Bench runs are named as in ``tb/README.rst``.
 
@@ -164,3 +165,66 @@ Second review
      - The core reset reaches the host side through a synchronizer, and a
        delivered acknowledge holds with its data until ``host_req`` falls.
      - ``reset_core``
+
+Closure cases
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The chip places its process monitor in the keep-out, but the block's
+       signal routes on Metal2 to Metal5 and four TopMetal1 straps crossed
+       the square, and the abstract obstructed it on every layer. The
+       layout of 45d9163 had 97 wire and strap segments inside.
+     - serious
+     - Routing blockages on Metal1 to TopMetal1 over the square, so the
+       router and the grid keep out, and the abstract opened again there.
+     - floorplan check and ``make floorplan-check-bad``; global route and
+       sign-off of both revisions (``runs/04_keepout_eco.rst``); the view
+       check of the abstract
+   * - C2
+     - The flow went from routing straight to the views, so a late repair
+       had no stage to run in and would have been lost at the next build.
+     - minor
+     - A scripted ECO stage on the routed database: extraction, timing of
+       both modes at both corners, repair, incremental route and a change
+       list.
+     - ``eco`` stage of both revisions (``runs/04_keepout_eco.rst``)
+   * - C3
+     - The specification gave no clock ratio for the register port. With
+       ``clk_host`` near or above ``clk_core``, a host reset of a few
+       nanoseconds just before the core finishes an access leaves its
+       acknowledge on the way, and a bridge whose engaged level dropped
+       during the access would hand that acknowledge to the next request.
+     - minor
+     - No RTL change, since the engaged level covers the whole access. The
+       specification limits ``clk_host`` to 50 MHz and to twice
+       ``clk_core``, and :doc:`host_port` gives the reason.
+     - ``reset_host`` with short resets across the access, and again with
+       ``clk_core`` at 25 MHz (mutant of the engaged level caught)
+   * - C4
+     - The bench held the frame-control fields after a word was accepted,
+       so a tone-map reader that reloads its frame state from the port
+       outside the frame start passed every run.
+     - minor
+     - No RTL change. The bench changes ``fc_link_id``, ``fc_map_index``
+       and ``fc_robust`` every cycle between words, as the specification
+       allows.
+     - every run but ``short`` (mutant of the reader's load condition
+       caught)
+   * - C5
+     - A robust buffer wrapper could corrupt the value that its read
+       register holds between reads, and no port would show it.
+     - none
+     - None needed. The combiner takes a robust buffer's read data only two
+       cycles after it enabled a read of that buffer, when the register
+       reloads, and the host cannot read the robust buffers.
+     - ``make read-check``; listed as a mutant survivor in
+       ``tb/README.rst``
