@@ -92,3 +92,23 @@ paths, the causes and the fixes.
      - 0
      - 712,471, 713,139
      - ``03_signoff.rst``
+   * - keep-out blocked on Metal1 to TopMetal1, ECO stage, revision A
+     - 22f6fe9
+     - sign-off without the function checks, every check run passed
+     - +0.957
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 707,801
+     - ``04_keepout_eco.rst``
+   * - keep-out blocked on Metal1 to TopMetal1, ECO stage, revision B
+     - 22f6fe9
+     - sign-off without the function checks, every check run passed
+     - +0.775
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 713,366
+     - ``04_keepout_eco.rst``
