@@ -115,7 +115,7 @@ signoff:
 	$(MAKE) REV=B views
 	signoff run signoff/rxdm.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/rxdm_revb.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) REV=A floorplan-check floorplan-check-bad own-checks
+	$(MAKE) REV=A floorplan-check floorplan-check-bad views-bad own-checks
 	$(MAKE) REV=B floorplan-check floorplan-check-bad scan-shift clock-report
 
 bench:

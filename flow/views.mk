@@ -1,20 +1,74 @@
-# Hand-off views
-# Each corner's timing model is written in a session of its own. The SDC files go out as committed.
-CORNERS := slow typ fast
-LIBERTY := $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).lib)
-VIEWS := $(BUILD)/views
-HANDOFF := $(addprefix $(BUILD)/final.,gds def v spef lef) $(LIBERTY)
+# Hand-off views and their check
 
-$(BUILD)/views.inputs: $(BUILD)/final.odb $(FLOW_COMMON) flow/views.tcl FORCE
-	$(call stamp,$(BUILD)/final.odb $(FLOW_COMMON) flow/views.tcl,$(PNR_VERSION))
+VIEW_REVISION := $(if $(filter B,$(REV)),b,a)
+VIEW_MODES := func shift
+VIEW_MODELS := func_slow func_typ func_fast shift_slow shift_fast
+VIEW_SCRIPTS := flow/views.tcl scripts/handoff_sdc.tcl scripts/handoff_sdc.py
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_SDC = $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/rxdm_$(mode).sdc)
+LIBERTY = $(foreach model,$(VIEW_MODELS),$(BUILD)/rxdm_$(VIEW_REVISION)_$(model).lib)
+LAYOUT_VIEWS = $(addprefix $(BUILD)/final.,gds def v spef lef)
+VIEWS = $(BUILD)/views
+VIEW_CHECK = $(BUILD)/view_check
 
-$(LIBERTY) &: $(BUILD)/views.inputs
-	@mkdir -p $(LOGS)
-	for corner in $(CORNERS); do \
-	  export VIEW_CORNER=$$corner; $(call pnr_run,flow/views.tcl,$(LOGS)/views_$$corner.log); \
+$(BUILD)/views.inputs: $(BUILD)/final.odb $(FLOW_COMMON) $(VIEW_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/final.odb $(FLOW_COMMON) $(VIEW_SCRIPTS),$(PNR_VERSION))
+
+# Hand-off SDC by mode, from the committed SDC as the routed database resolves it
+$(HANDOFF_SDC) &: $(BUILD)/views.inputs
+	@mkdir -p $(LOGS) $(HANDOFF_DIR)
+	for mode in $(VIEW_MODES); do \
+	  export VIEW_MODE=$$mode HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR); \
+	  $(call pnr_run,scripts/handoff_sdc.tcl,$(LOGS)/handoff_$$mode.log); \
+	  python3 scripts/handoff_sdc.py --mode $$mode --revision $(REV) --committed constraints/rxdm_$$mode.sdc \
+	    --written $(HANDOFF_DIR)/$$mode.written.sdc --trace $(HANDOFF_DIR)/$$mode.trace.tsv \
+	    --clocks $(HANDOFF_DIR)/$$mode.clocks.tsv --netlist $(BUILD)/final.v --database $(BUILD)/final.odb \
+	    --out $(HANDOFF_DIR)/rxdm_$$mode.sdc --model-out $(HANDOFF_DIR)/$$mode.model.sdc; \
 	done
 
-views: $(LIBERTY)
-	@for view in $(HANDOFF); do test -s $$view || { echo "missing hand-off view $$view"; exit 1; }; done
+# Timing models, each written in a session of its own with only its corner's libraries
+$(LIBERTY) &: $(HANDOFF_SDC)
+	for model in $(VIEW_MODELS); do \
+	  export VIEW_MODE=$${model%_*} VIEW_CORNER=$${model#*_} VIEW_LIBRARY=rxdm_$(VIEW_REVISION)_$$model \
+	    VIEW_SDC=$(CURDIR)/$(HANDOFF_DIR)/$${model%_*}.model.sdc; \
+	  $(call pnr_run,flow/views.tcl,$(LOGS)/views_$$model.log); \
+	done
+
+views: $(LIBERTY) $(HANDOFF_SDC)
+	@for view in $(LAYOUT_VIEWS) $^; do test -s $$view || { echo "missing hand-off view $$view"; exit 1; }; done
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp $(HANDOFF) $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	cp $(LAYOUT_VIEWS) $^ $(VIEWS)/
+	$(MAKE) --no-print-directory REV=$(REV) BUILD=$(BUILD) view-check
+
+# View check
+# The block's own timing comes from the routed DEF and the committed SDC, read as sign-off
+# reads them, and the views are timed in a plain timing session beside it.
+VIEW_CHECK_ITEMS := ports,pins,supply,keepout,sdc,models
+VIEW_CHECK_JOBS := 2
+
+.PHONY: view-check views-bad
+
+view-check:
+	@mkdir -p $(VIEW_CHECK)
+	python3 scripts/check_views.py --revision $(REV) --views $(VIEWS) --work $(VIEW_CHECK) --jobs $(VIEW_CHECK_JOBS) \
+	  --items $(VIEW_CHECK_ITEMS) $(if $(filter B,$(REV)),--reference-def $(REFERENCE_DEF)) | tee $(VIEW_CHECK)/result.txt
+
+# The check on broken copies of the views: the LEF with one west pin on the wrong layer, and
+# the functional SDC naming a port that the block does not have.
+VIEWS_BAD = build/checks/$(notdir $(BUILD))/views_bad
+
+views-bad:
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)/views
+	for view in $(VIEWS)/*; do ln -s $(CURDIR)/$$view $(VIEWS_BAD)/views/; done
+	rm $(VIEWS_BAD)/views/final.lef $(VIEWS_BAD)/views/rxdm_func.sdc
+	sed -f tests/cases/bad_views_lef_layer.sed $(VIEWS)/final.lef > $(VIEWS_BAD)/views/final.lef
+	sed -f tests/cases/bad_views_sdc_port.sed $(VIEWS)/rxdm_func.sdc > $(VIEWS_BAD)/views/rxdm_func.sdc
+	! cmp -s $(VIEWS)/final.lef $(VIEWS_BAD)/views/final.lef
+	! cmp -s $(VIEWS)/rxdm_func.sdc $(VIEWS_BAD)/views/rxdm_func.sdc
+	! python3 scripts/check_views.py --revision $(REV) --views $(VIEWS_BAD)/views --work $(VIEWS_BAD)/work \
+	  --jobs $(VIEW_CHECK_JOBS) --items pins,sdc $(if $(filter B,$(REV)),--reference-def $(REFERENCE_DEF)) \
+	  > $(VIEWS_BAD)/result.txt
+	grep '^FAIL pins: fft_ready: LEF Metal2' $(VIEWS_BAD)/result.txt
+	grep -m 2 '^FAIL sdc: func slow: .*fc_strobe' $(VIEWS_BAD)/result.txt
