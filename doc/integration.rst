@@ -1,17 +1,20 @@
 Integration notes
 =================
 
-``rxdm`` is delivered as a hard block in two outlines. Revision A is
-2,112.00 x 1,625.40 um and revision B, which gives the decoder an east strip,
-is 1,888.32 x 1,625.40 um. Both come from one netlist and share every macro,
-the keep-out and every north, south and west pin. Their east pins keep their
-order and layer and move with the east edge, by 223.68 um.
+``rxdm`` is delivered as a hard block in two outlines, built from one
+netlist. Revision A is 2,112.00 x 1,625.40 um. Revision B gives the decoder an
+east strip and is 1,888.32 x 1,625.40 um. Both share every macro, the
+keep-out and every north, south and west pin. Their east pins keep their order
+and layer and move with the east edge, by 223.68 um. Either revision drops
+into the chip's netlist unchanged, since both are the cell ``rxdm`` with the
+same ports.
 
 Views
 -----
 
 ``make REV=A views`` and ``make REV=B views`` write the views of each
-revision into ``build/rxdm/views`` and ``build/rxdm_revb/views``.
+revision into ``build/rxdm/views`` and ``build/rxdm_revb/views``, and then
+run the view check described below.
 
 .. list-table::
    :header-rows: 1
@@ -21,57 +24,325 @@ revision into ``build/rxdm/views`` and ``build/rxdm_revb/views``.
    * - ``final.gds``
      - layout with the kit's cells and SRAMs merged in
    * - ``final.lef``
-     - abstract with pins and obstructions
-   * - ``final_slow.lib``, ``final_typ.lib``, ``final_fast.lib``
-     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
-       written in a session with only its own corner loaded, on the
-       functional constraints
+     - abstract: pins, supply straps as pins, and obstructions over the
+       whole outline on Metal1 to TopMetal1 except the keep-out square
    * - ``final.v``
-     - routed netlist, without fill
+     - routed netlist, without filler cells
    * - ``final.spef``
-     - parasitics at the nominal extraction corner
+     - parasitics of the routed design at the nominal extraction corner
    * - ``final.def``
      - routed design
    * - ``rxdm_func.sdc``, ``rxdm_shift.sdc``
-     - the block's constraints for functional and scan shift mode
+     - self-contained constraints for functional and scan shift mode
+   * - ``rxdm_a_func_slow.lib`` and the rest (``rxdm_b_...`` for revision B)
+     - timing models of the cell ``rxdm``, one per mode and corner
 
-The timing models leave out the crossing bounds between the two clocks and the
-reset paths, which are exceptions inside the block. The SRAM models are the
-kit's, so every figure that rests on them carries the kit's accuracy.
+.. list-table:: Timing models
+   :header-rows: 1
 
-Pins and power
---------------
+   * - library
+     - corner
+     - mode
+   * - ``rxdm_a_func_slow``, ``rxdm_a_func_typ``, ``rxdm_a_func_fast``
+     - 1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C
+     - functional, ``scan_en`` and ``test_mode`` at 0
+   * - ``rxdm_a_shift_slow``, ``rxdm_a_shift_fast``
+     - 1.08 V 125 C, 1.32 V -40 C
+     - scan shift at 25 MHz, ``scan_en`` and ``test_mode`` at 1
 
-Signal pins are on Metal3 at the east and west edges and on Metal2 and Metal4
-at the north and south edges, 1 um long and 0.3 um wide. The FFT port is on
-the west edge, the soft-bit port on the east edge, the frame-control port on
-the north edge west of the keep-out, and the register port, clocks, resets and
-scan on the south edge between x 819 and 871 um.
+Revision B's libraries have the same names with ``rxdm_b``. Each model was
+written in a session with only its own corner's libraries loaded, on the
+routed design with its SPEF and a propagated clock tree, from the hand-off
+SDC of its mode without the driving cells. Outputs drive 20 fF and inputs
+have an ideal edge, so the chip's own driver and slew apply. Setup and hold
+arcs include the block's 5% on-chip variation. Clock-to-output arcs are
+nominal, so the chip must apply its own derate to them, and clock
+uncertainty is left to the chip. In the shift models ``scan_in`` has setup
+and hold arcs, ``scan_out`` has clock-to-output arcs, and ``scan_en`` and
+``test_mode`` are static controls with no arc.
 
-The supply pins are the TopMetal1 straps, 4 um wide, one VDD and one VSS strap
-in every 120 um, running north to south over the whole block. The chip
-connects to them on TopMetal2, which the block does not use. Signals use
-Metal1 to Metal5 only.
+The models leave out the 8.5 ns bounds on the crossings between ``clk_core``
+and ``clk_host`` and on the reset inputs, which are exceptions inside the
+block. The resets keep only the checks at their synchronizers, so the chip
+should bound its reset paths itself. The SRAM models are the kit's, so every
+figure that rests on them carries the kit's accuracy.
 
-The process-monitor keep-out is the square of 264 um side at x 703.68 to
-967.68 on the north edge. The block places no cell there, while its routing
-and grid may pass over it.
+Constraints
+-----------
 
-Clocks, resets and test
------------------------
+The hand-off SDC files are written from the final database. They hold the
+clocks, the uncertainty (0.26 ns setup, 0.05 ns hold), the case analysis of
+each mode, the 20 fF load, the ``sg13g2_buf_4`` driving cell, the 5% derates,
+the port delays and every exception with its reason as a comment. They use
+ns and pF and need nothing but the netlist and the kit's Liberty files. The
+committed files in ``constraints/`` serve the block's own flow and sign-off
+and are not meant for the chip.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - ``fft_*`` inputs, ``fft_ready``
+     - ``clk_core``
+     - 3.8 ns
+   * - ``fc_*`` inputs, ``fc_ready``
+     - ``clk_core``
+     - 3.4 ns
+   * - ``sb_*`` outputs, ``sb_ready``
+     - ``clk_core``
+     - 4.3 ns
+   * - ``host_*``
+     - ``clk_host``
+     - 7 ns each way
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core`` (chains 0 to 7), ``clk_host`` (chain 8)
+     - a quarter of the clock's period, 10 ns in scan shift
+
+Each port delay counts from the clock's arrival at one named register inside
+the block (``-reference_pin``), which is the mean arrival at the block's port
+registers. The chip's clock tree should therefore present the edge at the
+block's clock pin earlier than at the neighbouring registers by the insertion
+delay below. Sign-off takes that register's late arrival for ``-max`` delays
+and its early one for ``-min`` delays, so about half of the on-chip variation
+at that register (0.10 ns at the slow corner, 0.05 ns at the fast corner) is
+left for the chip's side of each output budget.
+
+Pins
+----
+
+Every signal pin is a rectangle 0.3 um wide and 1 um deep, at the die edge.
+``final.lef`` gives the exact coordinates, and the table gives the windows.
+
+.. list-table:: Pin windows
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - pitch
+     - window
+   * - west
+     - ``fft_*``
+     - 62
+     - Metal3
+     - 4.62 um
+     - y 417.06 to 698.88
+   * - east
+     - ``sb_*``
+     - 152
+     - Metal3
+     - 3.36 um
+     - y 304.50 to 811.86
+   * - north
+     - ``fc_*``
+     - 20
+     - Metal2 and Metal4, alternating
+     - 4.80 um
+     - x 519.84 to 611.04
+   * - south
+     - ``host_*``, clocks, resets, ``scan_*``, ``test_mode``
+     - 107
+     - Metal2 and Metal4, alternating
+     - 0.48 um
+     - x 819.36 to 870.24
+
+Revision B's east pins are at the same y, on its own east edge. Every digital
+input and output has a buffer inside the block beside its pin.
+
+Supply
+------
+
+The supply pins are the TopMetal1 straps, 4 um wide, one VDD and one VSS
+strap in every 120 um, running north to south over the block. Revision A has
+17 VDD and 20 VSS strap pins, revision B 15 and 18. The four straps over the
+keep-out end 1.64 um south of it. The chip connects to the straps from
+TopMetal2, which the block does not use.
+
+The block's own static IR drop, with every TopMetal1 strap taken as an
+ideal supply, is 0.086% (revision A) and 0.090% (revision B) of the 1.08 V
+supply in the workload, from sign-off at commit 22f6fe9
+(``runs/04_keepout_eco.rst``). The chip's grid down to the straps can
+take the rest of the 3% limit, about 2.9%.
+
+Keep-out
+--------
+
+The square of 264 um side at x 703.68 to 967.68, y 1,361.40 to 1,625.40, on
+the north edge, is left for the chip's process monitor in both revisions. The
+block has no cell there and no shape on Metal1, Metal2, Metal3, Metal4,
+Metal5 or TopMetal1, and the abstract has no obstruction there on these
+layers. The block's own shapes keep their spacing to the square's edges, so
+the monitor may use the whole square. Its wires can leave through the north
+edge on any of these layers, and its supply can come down from the chip's
+TopMetal2. The square's west, south and east sides face the block's routing
+and must not be crossed.
+
+Clocks
+------
 
 ``clk_core`` runs at 117.5 MHz and ``clk_host`` at 50 MHz, asynchronous to
-each other. Both resets are active low, may be asserted at any time and are
-released inside the block through its own synchronizers. The port budgets in
-the constraints count from the mean clock arrival at the block's registers,
-so the chip's clock tree should present a clock edge at the block's clock
-pins that is aligned with the block's neighbours' launch and capture
-registers less the block's insertion delay (about 1.7 ns for ``clk_core`` and
-0.5 ns for ``clk_host`` at the slow corner).
+each other. ``clk_host`` may run at any frequency up to 50 MHz, provided it
+is at most twice ``clk_core`` (:doc:`host_port`). In scan shift both run at
+25 MHz.
 
-In scan shift mode ``test_mode`` and ``scan_en`` are high and both clocks run
-at 25 MHz. There are nine chains, eight on ``clk_core`` (``scan_in[7:0]`` to
-``scan_out[7:0]``, 738 or 739 flops each) and one on ``clk_host``
-(``scan_in[8]`` to ``scan_out[8]``, 92 flops). ``build/rxdm/scan_chains.json``
-lists the order of every chain. In test mode the reset synchronizers are
-bypassed and the tester drives both resets directly.
+.. list-table:: Insertion delay from the clock pin to the port registers (ns)
+   :header-rows: 1
+
+   * - clock
+     - revision A, slow
+     - revision A, fast
+     - revision B, slow
+     - revision B, fast
+   * - ``clk_core``
+     - 1.763 to 1.831 (1.798)
+     - 0.782 to 0.818 (0.803)
+     - 1.767 to 1.926 (1.834)
+     - 0.767 to 0.882 (0.811)
+   * - ``clk_host``
+     - 0.541 to 0.549 (0.546)
+     - 0.234 to 0.240 (0.238)
+     - 0.641 to 0.660 (0.645)
+     - 0.279 to 0.283 (0.281)
+
+Each entry gives the range of the latest arrival over the port registers and
+their mean in parentheses, from the clock report (``make clock-report``) of
+the layouts of commit 22f6fe9.
+
+Resets
+------
+
+Both resets are active low. Each may be asserted at any time, is applied
+asynchronously and is released inside the block through a two-flop
+synchronizer on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does alone
+     - first transfer after release
+   * - ``rst_core_n``
+     - Returns the datapath, the slot table, every setting and ``STATUS`` to
+       their reset values and drops every frame and beat in flight. RAM
+       contents are kept. A host request waits and is served after the reset,
+       and an acknowledge already on ``host_ack`` holds until ``host_req``
+       falls.
+     - ``fft_ready``, ``fc_ready`` and ``sb_valid`` are low during the reset
+       and at the first three ``clk_core`` edges after its release. The
+       first FFT or frame-control transfer can be taken at the fourth edge.
+   * - ``rst_host_n``
+     - Returns the register port to idle and holds ``host_ack`` low. An
+       access that the core had already started is finished. The datapath is
+       not disturbed.
+     - ``host_req`` may be raised in the first ``clk_host`` cycle after the
+       release. It is forwarded once the core shows the old access ended.
+
+:doc:`host_port` gives both resets' effect on the register port cycle by
+cycle, including the three ``clk_host`` cycles after a core reset in which an
+acknowledge may still belong to the access before it.
+
+Test
+----
+
+In scan shift mode ``test_mode`` and ``scan_en`` are high and both clocks
+run at 25 MHz. ``test_mode`` bypasses the reset synchronizers, so the tester
+drives both resets directly, and ``scan_en`` opens every clock gate.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - flops per chain
+   * - 8
+     - ``scan_in[7:0]`` to ``scan_out[7:0]``
+     - ``clk_core``
+     - 738 or 739
+   * - 1
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - ``clk_host``
+     - 92
+
+``build/rxdm/scan_chains.json`` (and ``build/rxdm_revb/scan_chains.json``)
+lists every chain's flops in shift order. The chains are stitched by
+location in each revision, so the two orders differ. No chain ends on a
+synchronizer's first stage. The SRAMs are not covered by scan, and their BIST
+ports are tied off inside their wrappers (BIST enable, clock and inputs at
+0), so the chip's memory test must reach them through the register port or
+not at all.
+
+Checks of the views
+-------------------
+
+``scripts/check_views.py``, run by ``make views``, holds the views of a
+revision to each other and to the layout. It fails on a copy of the views
+with one LEF pin on the wrong layer and an SDC that names a missing port
+(``make views-bad``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - what it requires
+     - tolerance
+   * - ports
+     - the same ports, directions and bus widths in the netlist, DEF, LEF
+       and every model
+     - exact
+   * - pins
+     - every LEF pin on the DEF's layer and box; revision B's east pins
+       moved by the edge shift and every other pin equal to revision A's
+     - exact
+   * - supply
+     - VDD and VSS as TopMetal1 pins equal to the straps, nothing on
+       TopMetal2
+     - exact
+   * - keep-out
+     - no LEF obstruction inside the square on the layers that the DEF
+       blocks there
+     - exact
+   * - sdc
+     - each hand-off SDC loads in a plain timing session with the netlist,
+       the kit's Liberty files and the SPEF, matches no missing object, and
+       gives the block's worst setup and hold slack per mode and corner
+     - 10 ps, because the hand-off SDC names one reference register for both
+       corners where the block's own session takes each corner's
+   * - models
+     - an arc for every port with a budget, and a wrapper of two registers
+       round each model, timed with the port budgets, agrees with the
+       block's own port timing
+     - 20 ps, the interpolation of the models' tables
+
+On the layouts of commit 22f6fe9 every item passed on both revisions. The
+largest differences were 2.2 ps (revision A) and 5.4 ps (revision B) between
+the hand-off SDC's slack and the block's, and 8.4 ps and 7.9 ps between a
+wrapper's port slack and the block's.
+
+What is not done or not checked
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - metal fill and density
+     - The block has no metal fill, so the chip's fill must cover it, and
+       density is not checked at the block.
+   * - the SRAMs' insides
+     - DRC and LVS take the kit's SRAMs as black boxes.
+   * - the kit's extra DRC rules
+     - Routine sign-off runs leave them out at this size, since they run for
+       about an hour on one core. They are run separately on each release
+       layout, and ``runs/`` records the result.
+   * - IR drop from the chip's supplies
+     - The block's drop is taken with ideal TopMetal1 straps.
+   * - the SPEF's corners
+     - ``final.spef`` is the nominal extraction. Sign-off scales it by 1.12
+       and 0.88 for its slow and fast corners.
+   * - ``clk_host`` above 50 MHz
+     - The register port is timed at 50 MHz only.

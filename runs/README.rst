@@ -112,3 +112,13 @@ paths, the causes and the fixes.
      - 0
      - 713,366
      - ``04_keepout_eco.rst``
+   * - sign-off with ``--record``, both revisions
+     - 558dcb2
+     - ``SIGNOFF PASS`` for A (29 passed) and B (30 passed)
+     - +0.957, +0.775
+     - 0
+     - +0.091, +0.074
+     - 0
+     - 0
+     - 707,801, 713,366
+     - ``04_keepout_eco.rst``, ``signoff.csv``

@@ -1,31 +1,31 @@
 name,figure,value
 rxdm,bench_fc_to_payload_cycles,1
 rxdm,bench_symbol_lane_cycles,2047
-rxdm,cell_area_um2,712471
+rxdm,cell_area_um2,707801
 rxdm,core_area_um2,3.35263e+06
 rxdm,die_area_um2,3.43284e+06
 rxdm,excepted_endpoints,2382
 rxdm,exceptions,16
-rxdm,hold_slack_ns,0.056428
+rxdm,hold_slack_ns,0.09065
 rxdm,max_delays_ns,8.5
 rxdm,period_ns,8.51
-rxdm,power_mw,29.4423
-rxdm,setup_slack_ns,0.84661
+rxdm,power_mw,29.5691
+rxdm,setup_slack_ns,0.956923
 rxdm,synth_cells,30576
 rxdm,timed_endpoints,28032
-rxdm,wire_length_um,2.31842e+06
+rxdm,wire_length_um,2.31139e+06
 rxdm_revb,bench_fc_to_payload_cycles,1
 rxdm_revb,bench_symbol_lane_cycles,2047
-rxdm_revb,cell_area_um2,713139
+rxdm_revb,cell_area_um2,713366
 rxdm_revb,core_area_um2,2.99414e+06
 rxdm_revb,die_area_um2,3.06928e+06
 rxdm_revb,excepted_endpoints,2382
 rxdm_revb,exceptions,16
-rxdm_revb,hold_slack_ns,0.089085
+rxdm_revb,hold_slack_ns,0.073617
 rxdm_revb,max_delays_ns,8.5
 rxdm_revb,period_ns,8.51
-rxdm_revb,power_mw,28.968
-rxdm_revb,setup_slack_ns,0.822688
+rxdm_revb,power_mw,29.6803
+rxdm_revb,setup_slack_ns,0.774969
 rxdm_revb,synth_cells,30576
 rxdm_revb,timed_endpoints,28032
-rxdm_revb,wire_length_um,2.24974e+06
+rxdm_revb,wire_length_um,2.26767e+06
