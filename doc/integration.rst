@@ -163,8 +163,8 @@ TopMetal2, which the block does not use.
 
 The block's own static IR drop, with every TopMetal1 strap taken as an
 ideal supply, is 0.086% (revision A) and 0.090% (revision B) of the 1.08 V
-supply in the workload, from sign-off at commit 22f6fe9
-(``runs/04_keepout_eco.rst``). The chip's grid down to the straps can
+supply in the workload, from sign-off in the release run
+(``runs/05_release.rst``). The chip's grid down to the straps can
 take the rest of the 3% limit, about 2.9%.
 
 Keep-out
@@ -209,7 +209,7 @@ is at most twice ``clk_core`` (:doc:`host_port`). In scan shift both run at
 
 Each entry gives the range of the latest arrival over the port registers and
 their mean in parentheses, from the clock report (``make clock-report``) of
-the layouts of commit 22f6fe9.
+the release run (``runs/05_release.rst``).
 
 Resets
 ------
@@ -317,7 +317,8 @@ with one LEF pin on the wrong layer and an SDC that names a missing port
        block's own port timing
      - 20 ps, the interpolation of the models' tables
 
-On the layouts of commit 22f6fe9 every item passed on both revisions. The
+In the release run (``runs/05_release.rst``) every item passed on both
+revisions. The
 largest differences were 2.2 ps (revision A) and 5.4 ps (revision B) between
 the hand-off SDC's slack and the block's, and 8.4 ps and 7.9 ps between a
 wrapper's port slack and the block's.
@@ -338,7 +339,7 @@ What is not done or not checked
    * - the kit's extra DRC rules
      - Routine sign-off runs leave them out at this size, since they run for
        about an hour on one core. They are run separately on each release
-       layout, and ``runs/`` records the result.
+       layout (``runs/05_release.rst``).
    * - IR drop from the chip's supplies
      - The block's drop is taken with ideal TopMetal1 straps.
    * - the SPEF's corners

@@ -122,3 +122,13 @@ paths, the causes and the fixes.
      - 0
      - 707,801, 713,366
      - ``04_keepout_eco.rst``, ``signoff.csv``
+   * - release 1.0, ``make signoff`` in a clean clone, both revisions
+     - 8f38897 (``v1.0``)
+     - ``SIGNOFF PASS`` for A and B, views and own checks passed
+     - +0.957, +0.775
+     - 0
+     - +0.091, +0.074
+     - 0
+     - 0
+     - 707,801, 713,366
+     - ``05_release.rst``
