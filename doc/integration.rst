@@ -338,8 +338,8 @@ What is not done or not checked
      - DRC and LVS take the kit's SRAMs as black boxes.
    * - the kit's extra DRC rules
      - Routine sign-off runs leave them out at this size, since they run for
-       about an hour on one core. They are run separately on each release
-       layout (``runs/05_release.rst``).
+       about two hours on one core. A separate run with them passed on both
+       release layouts (``runs/05_release.rst``).
    * - IR drop from the chip's supplies
      - The block's drop is taken with ideal TopMetal1 straps.
    * - the SPEF's corners

@@ -109,8 +109,9 @@ Open items
 * One mutant survives the testbench, the hold value of one read-data bit of
   a robust buffer wrapper, which no port shows. ``make read-check`` holds
   the rule that makes it harmless.
-* The kit's extra DRC rules are not part of the routine sign-off runs. Their
-  separate run on the release layouts is recorded in ``runs/05_release.rst``.
+* The kit's extra DRC rules are not part of the routine sign-off runs. A
+  separate run with them passed on both release layouts
+  (``runs/05_release.rst``).
 * Metal density is not checked, because the block has no metal fill.
 * The static IR drop is taken with ideal TopMetal1 straps.
 * The timing models' clock-to-output arcs carry no on-chip variation, so the

@@ -105,11 +105,13 @@ Extra DRC rules
 
 The sign-off configuration leaves out the kit's extra DRC rules, as a release
 of this size does. A DRC run with them, from a copy of each configuration
-without that setting, was started on both release layouts (the same DEF, and
-the same GDS but for its date stamps) and had not ended when this record was
-written. Until it ends, the last run with the extra rules is the one on the
-layouts of commit 16987ee (``03_signoff.rst``), before the keep-out's routing
-blockages.
+without that setting, passed on both release layouts (the same DEF, and the
+same GDS but for its date stamps):
+
+.. code-block:: text
+
+   PASS  drc   deck: ran 862 KLayout rules    7,533 s    (revision A)
+   PASS  drc   deck: ran 862 KLayout rules    7,000 s    (revision B)
 
 Not checked
 -----------
