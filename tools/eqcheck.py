@@ -61,11 +61,12 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--work", required=True, help="folder for the job, its inputs and its report")
     parser.add_argument("--hints", help="stage folder that synthesis wrote for this netlist")
+    parser.add_argument("--design", default="design.json", help="design description with the RTL")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock limit in seconds")
     args = parser.parse_args()
 
-    design = json.load(open("design.json"))
+    design = json.load(open(args.design))
     top = design["top"]
     libs = libraries(design)
     rtl = [os.path.abspath(path) for path in design["files"]]

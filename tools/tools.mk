@@ -16,8 +16,9 @@ PNR_VERSION = $(shell laypnr -version)
 pnr_run = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null || { tail -n 20 $(2); exit 1; }
 
 # equivalence of a netlist with the RTL, scan held off
-# $(call equiv_run,NETLIST,WORK_FOLDER,STAGE_FOLDER,LOG)
+# $(call equiv_run,NETLIST,WORK_FOLDER,STAGE_FOLDER,LOG[,DESIGN_JSON])
 EQUIV_BUDGET_S := 600
 equiv_run = python3 tools/eqcheck.py $(1) --work $(2) --hints $(3) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) \
+  $(if $(5),--design $(5)) \
   > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; tail -n 1 $(4)
 
