@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``rxdm`` is commit 8f38897, tagged ``v1.0``. It holds
+Release 1.0 of ``rxdm`` is commit 8f38897. It holds
 both revisions of the block, built from one frozen netlist, and their
 hand-off views. ``make signoff`` in a fresh clone of that commit, with an
 empty build folder and an empty home directory, gave ``SIGNOFF PASS`` for

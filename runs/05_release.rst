@@ -1,7 +1,7 @@
 Release 1.0: clean-build sign-off
 =================================
 
-``make signoff`` ran in a fresh clone of commit 8f38897 (tag ``v1.0``) with an
+``make signoff`` ran in a fresh clone of commit 8f38897 with an
 empty build folder and an empty home directory, and ended with exit code 0
 after 44 minutes. It synthesized the netlist again (30,584
 cells, as before), laid out both revisions through the ECO stage, built and

@@ -123,7 +123,7 @@ paths, the causes and the fixes.
      - 707,801, 713,366
      - ``04_keepout_eco.rst``, ``signoff.csv``
    * - release 1.0, ``make signoff`` in a clean clone, both revisions
-     - 8f38897 (``v1.0``)
+     - 8f38897
      - ``SIGNOFF PASS`` for A and B, views and own checks passed
      - +0.957, +0.775
      - 0
