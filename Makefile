@@ -18,6 +18,16 @@ else
   $(error REV must be A or B)
 endif
 
+# A functional ECO starts from revision REV's routed database (make ECO=eco1).
+ECO ?=
+BASE := $(BUILD)
+ifeq ($(ECO),eco1)
+  BUILD := $(BASE)_eco1
+  CONFIG := signoff/$(notdir $(BUILD)).toml
+else ifneq ($(ECO),)
+  $(error ECO must be empty or eco1)
+endif
+
 TOP := rxdm
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/rxdm_func.sdc
@@ -36,7 +46,7 @@ export SDC_SHIFT := $(CURDIR)/$(SHIFT_SDC)
 export THREADS := $(PNR_THREADS)
 export NETLIST := $(CURDIR)/$(SYNTH_NETLIST)
 
-.PHONY: all synth floorplan pdn place cts route eco final views signoff floorplan-check floorplan-check-bad bench early ci equiv clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final views signoff release-signoff floorplan-check floorplan-check-bad bench early ci equiv clean FORCE
 all: final
 
 # Content stamps
@@ -77,23 +87,28 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
 $(1): $(BUILD)/$(1).odb
 endef
 
+ifeq ($(ECO),)
 $(eval $(call stage,floorplan,$(SYNTH_NETLIST) flow/scan.tcl))
 $(eval $(call stage,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call stage,place,$(BUILD)/pdn.odb flow/scan.tcl))
 $(eval $(call stage,cts,$(BUILD)/place.odb))
 $(eval $(call stage,route,$(BUILD)/cts.odb))
 $(eval $(call stage,eco,$(BUILD)/route.odb))
+endif
 $(eval $(call stage,final,$(BUILD)/eco.odb scripts/merge_gds.py scripts/layout_png.py scripts/abstract_keepout.py))
 
 # Hand-off views and their check
 include flow/views.mk
+
+# Functional ECO
+include eco/eco.mk
 
 final: views
 
 # Sign-off of both revisions, with the project's own checks
 include tools/checks.mk scripts/checks.mk
 
-REFERENCE_DEF := build/rxdm/final.def
+REFERENCE_DEF := build/rxdm$(if $(ECO),_$(ECO))/final.def
 
 floorplan-check:
 	python3 scripts/check_floorplan.py --revision $(REV) --chains $(BUILD)/scan_chains.json \
@@ -110,7 +125,12 @@ floorplan-check-bad:
 	  $(if $(filter B,$(REV)),--reference $(REFERENCE_DEF)) $(FLOORPLAN_BAD)/final.def > $(FLOORPLAN_BAD)/result.txt
 	grep '^MISS  routing blockage on Metal3 over the keep-out' $(FLOORPLAN_BAD)/result.txt
 
+# Release 1.0 first, then the functional ECO on its databases
 signoff:
+	$(MAKE) release-signoff
+	$(MAKE) eco-signoff
+
+release-signoff:
 	$(MAKE) REV=A views
 	$(MAKE) REV=B views
 	signoff run signoff/rxdm.toml -j $(SIGNOFF_JOBS)
@@ -135,8 +155,10 @@ ci:
 	signoff run signoff/rxdm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_JOBS)
 	$(MAKE) REV=A place equiv early
 	python3 scripts/check_floorplan.py --revision A --chains $(BUILD)/scan_chains.json $(BUILD)/place.def
+	$(MAKE) eco-source
+	signoff run signoff/rxdm_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1 -j $(SIGNOFF_JOBS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(BUILD) build/equiv build/signoff
+	rm -rf $(SYNTH_DIR) $(BUILD) build/equiv build/signoff build/eco1
 
 FORCE:

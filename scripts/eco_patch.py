@@ -1,0 +1,635 @@
+#!/usr/bin/env python3
+"""Functional patch for a routed database, from the old and new synthesized netlists.
+
+Every register input, clock-gate input, macro input and output port of the new netlist is
+compared with the old one by the structure of its fan-in cone, which ends at registers,
+macros, ports and constants and looks through buffers. Where a cone differs, its new gates
+are copied into the layout, reusing every net whose cone the old netlist already had. The
+gates that no longer drive anything are swept. New flops get a clock-tree leaf, the scan
+enable and a place in the nearest scan chain. The result is a Tcl script of database edits.
+"""
+
+import argparse
+import json
+import re
+import sys
+import zlib
+from collections import defaultdict
+
+import numpy
+
+sys.setrecursionlimit(100000)
+
+SEQUENTIAL = re.compile(r"^(sg13g2_s?dfrbpq?_\d|sg13g2_slgcp_\d|sg13g2_lgcp_\d|sg13g2_dl\w+|RM_\w+)$")
+BUFFER = re.compile(r"^sg13g2_buf_\d+$")
+INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+TIE = {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}
+PASSIVE = re.compile(r"^sg13g2_(fill|decap|antenna)\w*$")
+FLOP = re.compile(r"^sg13g2_dfrbpq?_\d$")
+
+
+def plain(name):
+    """A name as the netlist means it, without escapes."""
+    return name.replace("\\", "")
+
+
+def escaped(name):
+    """A new name as the database keeps it, with its brackets escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+# Cell pins
+
+def read_lef_pins(paths):
+    directions = defaultdict(dict)
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return directions
+
+
+# Synthesized netlist
+
+class Netlist:
+    def __init__(self, path, pins):
+        self.cells = {}
+        self.ports = {}
+        self.drivers = {}
+        self.loads = defaultdict(list)
+        text = open(path).read()
+        for direction, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+            low, high = 0, 0
+            if width:
+                high, low = map(int, width[1:-1].split(":"))
+            for name in names.split(","):
+                name = name.strip()
+                if width:
+                    for bit in range(min(low, high), max(low, high) + 1):
+                        self.ports[f"{name}[{bit}]"] = direction
+                else:
+                    self.ports[name] = direction
+        for port, direction in self.ports.items():
+            if direction == "input":
+                self.drivers[port] = ("port", port)
+            else:
+                self.loads[port].append(("port", port))
+        pattern = re.compile(r"^\s+(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+        for master, name, body in pattern.findall(text):
+            name = plain(name)
+            connections = {}
+            for pin, value in re.findall(r"\.(\w+)\(((?:[^()]|\([^()]*\))*)\)", body):
+                value = value.strip()
+                if value.startswith("{"):
+                    nets = [plain(net.strip()) for net in value[1:-1].split(",")]
+                    for bit, net in enumerate(reversed(nets)):
+                        connections[f"{pin}[{bit}]"] = net
+                elif value:
+                    connections[pin] = plain(value)
+            self.cells[name] = (master, connections)
+            for pin, net in connections.items():
+                direction = pins[master].get(pin.split("[")[0] if pin not in pins[master] else pin, "INPUT")
+                if direction == "OUTPUT":
+                    self.drivers[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def endpoints(self):
+        """Register, gate and macro inputs, and output ports, each with its net."""
+        points = {}
+        for name, (master, connections) in self.cells.items():
+            if not SEQUENTIAL.match(master):
+                continue
+            for pin, net in connections.items():
+                if self.drivers.get(net, (None, None))[1] == pin and self.drivers[net][0] == name:
+                    continue
+                points[(name, pin)] = net
+        for port, direction in self.ports.items():
+            if direction == "output":
+                points[("port", port)] = port
+        return points
+
+
+def read_functions(paths):
+    """Output functions of the library's cells, as Python expressions on integers."""
+    functions = defaultdict(dict)
+    for path in paths:
+        cell = None
+        pin = None
+        with open(path) as stream:
+            for line in stream:
+                match = re.match(r"\s*cell\s*\(\"?(\w+)\"?\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\"?(\w+)\"?\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions[cell][pin] = (text, compile(text, cell, "eval"))
+    return functions
+
+
+class Signatures:
+    """Each net's value under a few thousand random input vectors, as one integer.
+
+    Registers, macros, clock gates and ports are the inputs, each with the same values in
+    both netlists. The vectors come in groups with different odds of a one, so that wide
+    decodes and compares also see both values."""
+
+    GROUPS = [0.5, 0.1, 0.9, 0.25, 0.75, 0.03, 0.97, 0.5] * 8
+    WIDTH = 64 * len(GROUPS)
+
+    def __init__(self, netlist, functions):
+        self.netlist = netlist
+        self.functions = functions
+        self.memo = {}
+        self.mask = (1 << self.WIDTH) - 1
+        self.odds = numpy.repeat(numpy.array(self.GROUPS), 64)
+
+    def random(self, key):
+        generator = numpy.random.default_rng(zlib.crc32(repr(key).encode()))
+        bits = generator.random(self.WIDTH) < self.odds
+        return int.from_bytes(numpy.packbits(bits).tobytes(), "big")
+
+    def of(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        driver = self.netlist.drivers.get(net)
+        if driver is None:
+            result = 0
+        elif driver[0] == "port":
+            result = self.random(("port", net))
+        else:
+            name, pin = driver
+            master, connections = self.netlist.cells[name]
+            if master in TIE:
+                result = self.mask if TIE[master] else 0
+            elif SEQUENTIAL.match(master):
+                result = self.random(("register", name, pin))
+            else:
+                text, code = self.functions[master][pin]
+                values = {input_pin: self.of(input_net) for input_pin, input_net in connections.items()
+                          if input_pin != pin}
+                result = eval(code, {}, values) & self.mask
+        self.memo[net] = result
+        return result
+
+    def rare(self, value):
+        """Too few ones or zeros to tell the net from another by simulation alone"""
+        ones = bin(value).count("1")
+        return ones < 16 or ones > self.WIDTH - 16
+
+
+# Routed layout, from its DEF
+
+class Layout:
+    def __init__(self, path, pins):
+        self.pins = pins
+        self.cells = {}
+        self.nets = {}
+        self.net_of = {}
+        self.port_net = {}
+        self.names = {}
+        section = None
+        statement = []
+        with open(path) as stream:
+            for line in stream:
+                stripped = line.strip()
+                if stripped.startswith("COMPONENTS "):
+                    section = "components"
+                    continue
+                if stripped.startswith("NETS "):
+                    section = "nets"
+                    continue
+                if stripped.startswith("END COMPONENTS") or stripped.startswith("END NETS"):
+                    section = None
+                    continue
+                if section is None:
+                    continue
+                statement.append(stripped)
+                if not stripped.endswith(";"):
+                    continue
+                text = " ".join(statement)
+                statement = []
+                if section == "components":
+                    match = re.match(r"- (\S+) (\S+)\b.*?\+ (?:PLACED|FIXED|LOCKED) \( (-?\d+) (-?\d+) \)", text)
+                    if match:
+                        name, master, x, y = match.groups()
+                        self.cells[name] = [master, int(x), int(y)]
+                        self.names[plain(name)] = name
+                else:
+                    name = text.split()[1]
+                    head = text.split(" + ")[0]
+                    connections = re.findall(r"\( (\S+) (\S+) \)", head)
+                    self.nets[name] = connections
+                    for owner, pin in connections:
+                        if owner == "PIN":
+                            self.port_net[plain(pin)] = name
+                        else:
+                            self.net_of[(owner, pin)] = name
+
+    def master(self, cell):
+        return self.cells[cell][0]
+
+    def direction(self, cell, pin):
+        return self.pins[self.master(cell)].get(pin, "INPUT")
+
+    def driver(self, net):
+        for owner, pin in self.nets.get(net, []):
+            if owner == "PIN":
+                return ("PIN", pin)
+            if self.direction(owner, pin) == "OUTPUT":
+                return (owner, pin)
+        return None
+
+    def loads(self, net):
+        return [(owner, pin) for owner, pin in self.nets.get(net, [])
+                if owner == "PIN" or self.direction(owner, pin) != "OUTPUT"]
+
+    def places(self, net):
+        """Where the net's pins are, its driver first."""
+        found = []
+        for owner, pin in self.nets.get(net, []):
+            if owner != "PIN":
+                found.append(self.cells[owner][1:])
+        driver = self.driver(net)
+        if driver and driver[0] != "PIN":
+            found.insert(0, self.cells[driver[0]][1:])
+        return found
+
+    def location(self, net):
+        places = self.places(net)
+        return places[0] if places else None
+
+    def buffered(self, net, inverted=False, found=None):
+        """The net and every net that buffers and inverter pairs repeat from it."""
+        if found is None:
+            found = []
+        if not inverted:
+            found.append(net)
+        for owner, pin in self.loads(net):
+            if owner == "PIN":
+                continue
+            master = self.master(owner)
+            if BUFFER.match(master) and pin == "A":
+                output = self.net_of.get((owner, "X"))
+                if output:
+                    self.buffered(output, inverted, found)
+            elif INVERTER.match(master) and pin == "A":
+                output = self.net_of.get((owner, "Y"))
+                if output:
+                    self.buffered(output, not inverted, found)
+        return found
+
+    def leaf(self, net):
+        """A net that feeds something other than buffers and inverters"""
+        return any(owner == "PIN" or not (BUFFER.match(self.master(owner)) or INVERTER.match(self.master(owner)))
+                   for owner, pin in self.loads(net))
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="netlist that the layout was built from")
+    parser.add_argument("--new", required=True, help="netlist of the changed RTL")
+    parser.add_argument("--def", dest="layout", required=True, help="routed layout")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="cell functions")
+    parser.add_argument("--chains", required=True, help="scan chains of the layout")
+    parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--chains-out", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    pins = read_lef_pins(args.lef)
+    old = Netlist(args.old, pins)
+    new = Netlist(args.new, pins)
+    layout = Layout(args.layout, pins)
+    functions = read_functions(args.liberty)
+    old_cones = Signatures(old, functions)
+    new_cones = Signatures(new, functions)
+
+    # Endpoints whose cone changed, and new ones
+    old_points = old.endpoints()
+    new_points = new.endpoints()
+    changed = []
+    for point, net in sorted(new_points.items()):
+        if point not in old_points or old_cones.of(old_points[point]) != new_cones.of(net):
+            changed.append(point)
+    removed_points = sorted(set(old_points) - set(new_points))
+    new_registers = sorted({name for name, pin in changed
+                            if name != "port" and name not in old.cells})
+    if any(name == "port" for name, pin in changed):
+        raise SystemExit(f"an output port's cone changed, which this patch does not handle: {changed}")
+    removed_registers = sorted({name for name, pin in removed_points if name not in new.cells})
+    if removed_registers:
+        raise SystemExit(f"registers were removed, which this patch does not handle: {removed_registers}")
+
+    # Old nets by cone, and the layout's net for each
+    old_by_cone = defaultdict(list)
+    for net in old.drivers:
+        value = old_cones.of(net)
+        if not old_cones.rare(value):
+            old_by_cone[value].append(net)
+
+    def layout_net(old_net):
+        driver = old.drivers.get(old_net)
+        if driver is None:
+            return None
+        if driver[0] == "port":
+            return layout.port_net.get(old_net)
+        name, pin = driver
+        if name in layout.names:
+            return layout.net_of.get((layout.names[name], pin))
+        master, connections = old.cells[name]
+        if BUFFER.match(master):
+            return layout_net(connections["A"])
+        return None
+
+    # A source is an existing layout net (with its buffered copies) or a new net.
+    cells = {}
+    nets = set()
+    loads = []
+    sources = {}
+    reused = {}
+
+    def source(net):
+        if net in sources:
+            return sources[net]
+        result = None
+        for old_net in old_by_cone.get(new_cones.of(net), []):
+            found = layout_net(old_net)
+            if found:
+                result = ("layout", found)
+                reused[net] = found
+                break
+        if result is None:
+            driver = new.drivers.get(net)
+            if driver is None:
+                raise SystemExit(f"net {net} of the new netlist has no driver")
+            name, pin = driver
+            master, connections = new.cells[name]
+            if name in new_registers:
+                result = ("new", f"{args.prefix}_{name}_{pin}")
+                nets.add(result[1])
+            elif SEQUENTIAL.match(master):
+                raise SystemExit(f"{name} is missing from the layout")
+            elif BUFFER.match(master):
+                result = source(connections["A"])
+            else:
+                cell = f"{args.prefix}_{name}"
+                output = f"{args.prefix}_{net}"
+                nets.add(output)
+                result = ("new", output)
+                sources[net] = result
+                cells[cell] = {"master": master, "from": name}
+                for input_pin, input_net in sorted(connections.items()):
+                    if input_pin == pin:
+                        loads.append((cell, input_pin, ("new", output), "output"))
+                    else:
+                        loads.append((cell, input_pin, source(input_net), "input"))
+        sources[net] = result
+        return result
+
+    # New flops, which the layout swaps for their scan twins
+    for name in new_registers:
+        master, connections = new.cells[name]
+        if not FLOP.match(master):
+            raise SystemExit(f"{name} is a {master}, not a flop with a scan twin")
+        cells[name] = {"master": master, "from": name, "flop": True}
+        for pin, net in connections.items():
+            if pin == "Q":
+                loads.append((name, pin, ("new", f"{args.prefix}_{name}_Q"), "output"))
+                nets.add(f"{args.prefix}_{name}_Q")
+
+    rewired = []
+    for name, pin in changed:
+        net = new_points[(name, pin)]
+        if name in new_registers:
+            if pin == "CLK":
+                loads.append((name, pin, ("clock", net), "input"))
+            else:
+                loads.append((name, pin, source(net), "input"))
+        else:
+            cell = layout.names[name]
+            rewired.append((cell, pin, layout.net_of.get((cell, pin))))
+            loads.append((cell, pin, source(net), "input"))
+
+    # Positions: each new cell at the mean of what it connects to, a few rounds
+    position = {}
+    for cell in cells:
+        position[cell] = None
+    anchors = defaultdict(list)
+    links = defaultdict(set)
+    new_net_cells = defaultdict(set)
+    for cell, pin, (kind, net), role in loads:
+        if kind == "new":
+            new_net_cells[net].add(cell)
+    for cell, pin, (kind, net), role in loads:
+        here = cell
+        if kind == "layout":
+            where = layout.location(net)
+            if where and here in cells:
+                anchors[here].append(where)
+        elif kind == "new":
+            for other in new_net_cells[net]:
+                if other != here and here in cells and other in cells:
+                    links[here].add(other)
+                if other != here and here not in cells and other in cells:
+                    anchors[other].append(layout.cells[here][1:])
+    center = None
+    every = [xy for points in anchors.values() for xy in points]
+    if every:
+        center = [sum(p[0] for p in every) / len(every), sum(p[1] for p in every) / len(every)]
+    for cell in cells:
+        if anchors[cell]:
+            points = anchors[cell]
+            position[cell] = [sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)]
+        else:
+            position[cell] = list(center)
+    for _ in range(30):
+        for cell in cells:
+            points = list(anchors[cell]) + [position[other] for other in links[cell]]
+            if points:
+                position[cell] = [sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)]
+
+    def where(cell):
+        return position[cell] if cell in cells else layout.cells[cell][1:]
+
+    # Each load of an existing net takes the nearest of its buffered copies. Nets on a port
+    # keep their one port buffer, and clock loads take a leaf of the tree with room.
+    def choose(cell, net, clock=False):
+        candidates = layout.buffered(net)
+        usable = [n for n in candidates if not any(o == "PIN" for o, p in layout.nets[n])] or candidates
+        usable = [n for n in usable if layout.leaf(n)] or usable
+        if clock:
+            leaves = []
+            for n in usable:
+                sinks = [l for l in layout.loads(n) if l[0] != "PIN"]
+                flops = [l for l in sinks if l[1] == "CLK" and FLOP.match(re.sub("sdf", "df", layout.master(l[0])))]
+                if flops and len(sinks) + taken[n] < 8:
+                    leaves.append(n)
+            if not leaves:
+                raise SystemExit(f"no clock leaf with room for {cell}")
+            usable = leaves
+        here = where(cell)
+        best = min(usable, key=lambda n: min([distance(p, here) for p in layout.places(n)] or [0]))
+        taken[best] += 1
+        return best
+
+    taken = defaultdict(int)
+    connections = []
+    for cell, pin, (kind, net), role in loads:
+        if kind == "layout":
+            connections.append((cell, pin, choose(cell, net)))
+        elif kind == "clock":
+            root = new.drivers[net]
+            if root[0] != "port":
+                clock_cell = layout.names[root[0]]
+                clock_net = layout.net_of[(clock_cell, root[1])]
+            else:
+                clock_net = layout.port_net[net]
+            connections.append((cell, pin, choose(cell, clock_net, clock=True)))
+        else:
+            connections.append((cell, pin, net))
+
+    # Scan: enable from the nearest scan_en buffer, data from the nearest chain
+    chains = json.load(open(args.chains))
+    scan_enable = layout.port_net["scan_en"]
+    for name in new_registers:
+        connections.append((name, "SCE", choose(name, scan_enable)))
+        best = None
+        for chain in chains["chains"]:
+            if chain["clock"] != "clk_core":
+                continue
+            order = chain["flops"]
+            for index, flop in enumerate(order[:-1]):
+                cell = layout.names.get(flop, flop)
+                if cell not in layout.cells and cell not in cells:
+                    continue
+                span = distance(where(cell), where(name))
+                if best is None or span < best[0]:
+                    best = (span, chain, index)
+        span, chain, index = best
+        previous = chain["flops"][index]
+        following = chain["flops"][index + 1]
+        previous_cell = layout.names.get(previous, previous)
+        following_cell = layout.names.get(following, following)
+        scan_net = None
+        for cell, pin, net in connections:
+            if cell == following_cell and pin == "SCD":
+                scan_net = net
+        if scan_net is None:
+            scan_net = layout.net_of[(following_cell, "SCD")]
+        connections = [c for c in connections if not (c[0] == following_cell and c[1] == "SCD")]
+        connections.append((name, "SCD", scan_net))
+        connections.append((following_cell, "SCD", f"{args.prefix}_{name}_Q"))
+        chain["flops"].insert(index + 1, name)
+        chain["length"] += 1
+        if following_cell not in cells:
+            rewired.append((following_cell, "SCD", scan_net))
+
+    # Sweep: gates of the old cones that drive nothing once the endpoints are rewired
+    disconnected = defaultdict(set)
+    for cell, pin, net in rewired:
+        if net:
+            disconnected[net].add((cell, pin))
+    gone_cells = set()
+    gone_nets = set()
+    pending = list(disconnected)
+    while pending:
+        net = pending.pop()
+        if net in gone_nets:
+            continue
+        live = [l for l in layout.loads(net)
+                if l not in disconnected[net] and l[0] not in gone_cells
+                and (l[0] == "PIN" or not PASSIVE.match(layout.master(l[0])))]
+        if live or any(c[2] == net for c in connections):
+            continue
+        driver = layout.driver(net)
+        if driver is None or driver[0] == "PIN":
+            continue
+        master = layout.master(driver[0])
+        if SEQUENTIAL.match(master) or master in TIE:
+            continue
+        outputs = [n for (o, p), n in layout.net_of.items() if o == driver[0] and layout.direction(o, p) == "OUTPUT"]
+        if any(n != net and n not in gone_nets for n in outputs):
+            continue
+        gone_nets.add(net)
+        gone_cells.add(driver[0])
+        for load in layout.loads(net):
+            if load[0] != "PIN" and PASSIVE.match(layout.master(load[0])):
+                gone_cells.add(load[0])
+        for (owner, pin), input_net in layout.net_of.items():
+            if owner == driver[0] and input_net != net:
+                disconnected[input_net].add((owner, pin))
+                pending.append(input_net)
+
+    # Database edits, with new names escaped as the database keeps them
+    def cell_name(cell):
+        return escaped(cell) if cell in cells else cell
+
+    def net_name(net):
+        return escaped(net) if net in nets else net
+
+    with open(args.tcl, "w") as out:
+        out.write(f"# Generated by scripts/eco_patch.py from {args.new} and {args.layout}\n")
+        for net in sorted(nets):
+            out.write(f"eco_net {{{net_name(net)}}}\n")
+        for cell in sorted(cells):
+            x, y = position[cell]
+            out.write(f"eco_cell {{{cell_name(cell)}}} {cells[cell]['master']} {round(x)} {round(y)}\n")
+        for cell, pin, net in rewired:
+            if cell not in gone_cells:
+                out.write(f"eco_disconnect {{{cell_name(cell)}}} {pin}\n")
+        for cell, pin, net in connections:
+            out.write(f"eco_connect {{{cell_name(cell)}}} {pin} {{{net_name(net)}}}\n")
+        for cell in sorted(gone_cells):
+            out.write(f"eco_remove {{{cell}}}\n")
+        for net in sorted(gone_nets):
+            out.write(f"eco_remove_net {{{net}}}\n")
+
+    with open(args.chains_out, "w") as out:
+        out.write("{\"chains\": [\n")
+        out.write(",\n".join(json.dumps(chain) for chain in chains["chains"]))
+        out.write("\n]}\n")
+
+    with open(args.report, "w") as out:
+        out.write(f"# Functional patch from {args.old} to {args.new}, by scripts/eco_patch.py\n")
+        out.write(f"changed_endpoints {len(changed)}\n")
+        out.write(f"new_flops {len(new_registers)}\n")
+        out.write(f"new_cells {len(cells)}\n")
+        out.write(f"reused_nets {len(set(reused.values()))}\n")
+        out.write(f"removed_cells {len(gone_cells)}\n")
+        for name, pin in changed:
+            out.write(f"endpoint  {name}/{pin}\n")
+        for cell in sorted(cells):
+            out.write(f"added  {cell}  {cells[cell]['master']}\n")
+        for cell in sorted(gone_cells):
+            out.write(f"removed  {cell}  {layout.master(cell)}\n")
+    print(f"ECO patch: {len(changed)} endpoints changed, {len(new_registers)} new flops, "
+          f"{len(cells)} cells added, {len(gone_cells)} removed")
+
+
+if __name__ == "__main__":
+    main()
