@@ -12,6 +12,7 @@ enable and a place in the nearest scan chain. The result is a Tcl script of data
 import argparse
 import json
 import re
+import subprocess
 import sys
 import zlib
 from collections import defaultdict
@@ -196,6 +197,91 @@ class Signatures:
         return ones < 16 or ones > self.WIDTH - 16
 
 
+def cone_gates(netlist, functions, roots):
+    """Gates of the fan-in cones of the roots, as (net, expression) in Verilog, and their inputs."""
+    gates = []
+    inputs = {}
+    seen = set()
+    stack = list(roots)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            inputs[net] = ("undriven", net)
+            continue
+        if driver[0] == "port":
+            inputs[net] = ("port", net)
+            continue
+        name, pin = driver
+        master, connections = netlist.cells[name]
+        if master in TIE:
+            gates.append((net, "1'b1" if TIE[master] else "1'b0"))
+            continue
+        if SEQUENTIAL.match(master):
+            inputs[net] = ("register", name, pin)
+            continue
+        text = functions[master][pin][0]
+        pins = sorted((p for p in connections if p != pin), key=len, reverse=True)
+        expression = re.sub(r"\b(" + "|".join(map(re.escape, pins)) + r")\b",
+                            lambda match: "{" + match.group(1) + "}", text) if pins else text
+        for input_pin in pins:
+            expression = expression.replace("{" + input_pin + "}", verilog_name(connections[input_pin]))
+            stack.append(connections[input_pin])
+        gates.append((net, expression))
+    return gates, inputs
+
+
+def verilog_name(net, side=""):
+    return "\\" + side + net.replace(" ", "_") + " "
+
+
+def prove_equal(pairs, old, new, functions, work):
+    """The pairs (new net, old net) whose cones a SAT proof finds equal, the registers, ports and
+    macros of the same name taken as the same free inputs"""
+    modules = []
+    for index, (new_net, old_net) in enumerate(pairs):
+        keys = {}
+        body = []
+        for side, netlist, root in (("n.", new, new_net), ("o.", old, old_net)):
+            gates, inputs = cone_gates(netlist, functions, [root])
+            for net, key in inputs.items():
+                keys.setdefault(key, f"i{len(keys)}")
+                body.append(f"  wire {verilog_name(net, side)}; assign {verilog_name(net, side)}= {keys[key]};")
+            for net, expression in gates:
+                expression = re.sub(r"\\(\S+) ", lambda match: verilog_name(match.group(1), side), expression)
+                body.append(f"  wire {verilog_name(net, side)}; assign {verilog_name(net, side)}= {expression};")
+        ports = ", ".join(f"input {name}" for name in keys.values())
+        modules.append(f"module pair{index}({ports}{', ' if ports else ''}output a, output b);\n" + "\n".join(body)
+                       + f"\n  assign a = {verilog_name(new_net, 'n.')};\n  assign b = {verilog_name(old_net, 'o.')};\nendmodule\n")
+    with open(f"{work}/pairs.v", "w") as stream:
+        stream.write("\n".join(modules))
+    with open(f"{work}/pairs.ys", "w") as stream:
+        stream.write(f"read_verilog {work}/pairs.v\n")
+        for index in range(len(pairs)):
+            stream.write(f"log PAIR {index}\nsat -prove a b pair{index}\n")
+    result = subprocess.run(["yosys", "-s", f"{work}/pairs.ys"], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"the proof of reused nets did not run:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+    proven = set()
+    current = None
+    verdicts = 0
+    for line in result.stdout.splitlines():
+        match = re.match(r"PAIR (\d+)$", line.strip())
+        if match:
+            current = int(match.group(1))
+        elif "SAT proof finished - no model found: SUCCESS!" in line:
+            proven.add(pairs[current])
+            verdicts += 1
+        elif "SAT proof finished - model found: FAIL!" in line:
+            verdicts += 1
+    if verdicts != len(pairs):
+        raise SystemExit(f"the proof of reused nets gave {verdicts} verdicts for {len(pairs)} pairs")
+    return proven
+
+
 # Routed layout, from its DEF
 
 class Layout:
@@ -319,6 +405,7 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--chains-out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--work", required=True, help="folder for the proof of reused nets")
     args = parser.parse_args()
 
     pins = read_lef_pins(args.lef)
@@ -366,6 +453,32 @@ def main():
             return layout_net(connections["A"])
         return None
 
+    # Nets of the changed cones that an old net matches by value, proven before they are reused
+    def cone_nets(roots):
+        found = set()
+        stack = list(roots)
+        while stack:
+            net = stack.pop()
+            if net in found:
+                continue
+            found.add(net)
+            driver = new.drivers.get(net)
+            if driver is None or driver[0] == "port":
+                continue
+            master, connections = new.cells[driver[0]]
+            if SEQUENTIAL.match(master):
+                continue
+            stack.extend(n for p, n in connections.items() if p != driver[1])
+        return found
+
+    candidates = []
+    for net in sorted(cone_nets([new_points[point] for point in changed])):
+        for old_net in old_by_cone.get(new_cones.of(net), []):
+            if layout_net(old_net):
+                candidates.append((net, old_net))
+    proven = prove_equal(candidates, old, new, functions, args.work)
+    print(f"ECO patch: {len(proven)} of {len(candidates)} nets that match by value proven equal")
+
     # A source is an existing layout net (with its buffered copies) or a new net.
     cells = {}
     nets = set()
@@ -379,7 +492,7 @@ def main():
         result = None
         for old_net in old_by_cone.get(new_cones.of(net), []):
             found = layout_net(old_net)
-            if found:
+            if found and (net, old_net) in proven:
                 result = ("layout", found)
                 reused[net] = found
                 break
