@@ -2,7 +2,7 @@
 
 # The LAST_PAIR rule, checked cycle by cycle by scripts/last_pair_check.sv bound into the patched
 # RTL while the patched testbench runs. The collide run holds every colliding case and must hit
-# each one. The slow-clock reset_host run is left out, because its LAST_PAIR traffic is that of
+# each one, which +last_pair_cases asks of the checker. The slow-clock reset_host run is left out, because its LAST_PAIR traffic is that of
 # reset_host.
 ECO_CHECKS := build/checks/eco1
 ECO_RULE_RUNS := workload short robust_align edges errors host backpressure stall reset_core reset_host collide
@@ -12,7 +12,8 @@ ECO_BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(ECO_DES
 
 # $(call eco_rule_run,DESIGN_FILES,FOLDER,RUN)
 eco_rule_run = { printf '%s\n' $(1) $(MODELS) $(ECO_BENCH_FILES) scripts/last_pair_check.sv > $(2)/files.f && \
-  $(GATE_SIM) -f $(2)/files.f --top $(ECO_BENCH_TOP) +test=$(3) > $(2)/$(3).log 2>&1; }
+  $(GATE_SIM) -f $(2)/files.f --top $(ECO_BENCH_TOP) +test=$(3) $$([ $(3) = collide ] && echo +last_pair_cases) \
+  > $(2)/$(3).log 2>&1; }
 
 .PHONY: eco-rule-check eco-rule-check-bad
 
