@@ -106,7 +106,7 @@ include eco/eco.mk
 final: views
 
 # Sign-off of both revisions, with the project's own checks
-include tools/checks.mk scripts/checks.mk
+include tools/checks.mk scripts/checks.mk tools/eco_checks.mk
 
 REFERENCE_DEF := build/rxdm$(if $(ECO),_$(ECO))/final.def
 

@@ -152,12 +152,15 @@ writes to them are ignored. Both are acknowledged.
      - read, write 1 to clear bits 3:0
      - 0 ``ERR_ORDER``, 1 ``ERR_NOFRAME``, 2 ``ERR_CODE``, 3 ``ERR_MISS``,
        8 frame open (read only), 9 busy (read only): a pair, a sum or a beat is
-       still inside the block
+       still inside the block, 10 length held (read only, from release 1.1): a
+       value written to ``LAST_PAIR`` waits for a symbol boundary
      - 0
    * - ``0x0001``
      - ``LAST_PAIR``
      - read, write
-     - 9:0 index of a symbol's last carrier pair
+     - 9:0 index of a symbol's last carrier pair, the value in effect; from
+       release 1.1 a written value takes effect at the next symbol boundary,
+       as described under `Symbol length changes`_
      - 1023
    * - ``0x0010`` + ``i``, ``i`` = 0 to 15
      - ``SLOT``\ ``i``
@@ -182,6 +185,109 @@ writes to them are ignored. Both are acknowledged.
 
 Unused bits read as 0. ``K`` above 2,048 is taken as 2,048.
 
+Symbol length changes
+---------------------
+
+From release 1.1 (functional ECO 1) the host may write ``LAST_PAIR`` at any
+time. The write is acknowledged like any register write, but the value only
+takes effect at a symbol boundary outside a frame, so a symbol in progress
+always keeps the length it started with. In release 1.0 the register had to be
+written while no frame was open and no preamble was in progress, and a write at
+another time gave a symbol length that was not specified.
+
+The input stage decides in every ``clk_core`` cycle whether the cycle is a
+boundary. It is one when all of these hold:
+
+* no frame is open (``STATUS`` bit 8 is 0), and the cycle is not the one
+  right after an FC word was accepted, in which the tone-map reader loads
+  ``LAST_PAIR`` for the new frame
+* the last payload pair of the last frame has left the input queue, that is
+  its tone-map codes have been taken
+* the input stage either takes the last pair of a preamble symbol in this
+  cycle, or takes no pair while the expected pair index is 0
+
+A write performed in a boundary cycle takes effect at once, and the next pair
+that the input stage takes is checked against the new value. A write performed
+in any other cycle is held, and ``STATUS`` bit 10 reads 1. The held value takes
+effect in the first boundary cycle, and bit 10 then reads 0. A read of
+``LAST_PAIR`` returns the value in effect, never a held one. A second write
+while a value is held replaces the held value. A write performed in the cycle
+in which a held value would take effect wins, so the newest value takes effect
+and the held one is dropped. A core reset sets ``LAST_PAIR`` to 1023 and
+drops a held value.
+
+This is the requested rule with three refinements, each for a reason at the
+pipeline:
+
+* The channel estimator does not read ``LAST_PAIR``. Every preamble pair
+  carries its own symbol-last flag from the input stage to the estimator, so
+  pairs of an earlier symbol that are still in the input queue or the
+  estimator need not delay a change.
+* The cycle that takes a symbol's last pair is itself a boundary. That pair is
+  checked against the old value, and the pair after it already sees the new
+  one.
+* A frame ends for this rule when its last payload pair leaves the input
+  queue, not when the input stage takes it. The tone-map reader fetches the
+  codes of the pairs still queued with ``LAST_PAIR``, so a new value at the
+  input would give them the wrong codes. The testbench shows this on a frame
+  of one-pair symbols, whose last pairs get wrong soft bits when the
+  condition is left out.
+
+At the ports this gives the following, which the testbench relies on:
+
+* A write whose ``host_req`` rises after the first pair of a preamble symbol
+  outside a frame was accepted, and whose ``host_ack`` rises before the last
+  pair of that symbol is accepted, takes effect for the next symbol.
+* A write acknowledged before an FC word is accepted takes effect for that
+  word's frame, and one whose request rises after the acceptance is held
+  until the frame has drained.
+* A write acknowledged while a frame is open is in effect by the time
+  ``fc_ready`` rises with ``fc_valid`` low after the frame, because the input
+  stage must be idle for that.
+* If the FFT offers the first pair of a preamble at once after a frame's last
+  pair, that pair is taken before the frame's last pair has left the queue.
+  A value held over the frame then takes effect at the end of that preamble,
+  provided the preamble has at least 11 pairs. For shorter symbols the ports
+  do not show which symbol ends first after the queue has drained.
+* A write performed between symbols shortly after a frame can be held while
+  the frame's last pair leaves the queue. Software that changes the length
+  right after a frame must read bit 10 as 0 before the FFT sends the next
+  symbol, or that symbol may keep the old length.
+
+The points on FC words and ``fc_ready`` assume that the FFT does not stop
+inside a preamble symbol. An idle input stage then still has a symbol in
+progress, so an FC word can be accepted while a value is held, and the frame
+keeps the old length.
+
+How long a value waits
+~~~~~~~~~~~~~~~~~~~~~~
+
+A value written during a preamble symbol outside a frame waits for the rest of
+that symbol, at most ``LAST_PAIR + 1`` pairs. The block takes a preamble pair
+in every cycle, so a 2,048-carrier symbol holds a value for at most 1,024
+cycles.
+
+A value written during a frame waits for the frame's last payload pair, and
+since a frame may hold any number of symbols this part has no bound. Once that
+pair has been taken, up to nine pairs ahead of it leave the input queue at one
+every two cycles with one lane, so with the decoder ready it leaves the queue
+within 18 cycles. If the FFT has started a symbol by then, the value waits for
+that symbol's end as well. With frames and preambles back to back and
+2,048-carrier symbols, this is the worst case: a value held over a frame took
+effect in the cycle that took the last pair of the next preamble, 1,034 cycles
+after the cycle that took the frame's last pair, about ``LAST_PAIR + 11``
+cycles. Both figures come from the rule check on the patched copy (``make
+eco-rule-check``, folder ``build/checks/eco1/rule_check``): 18 cycles is the
+longest drain in its runs with the decoder ready, and 1,034 cycles the wait in
+its ``collide`` run. The testbench counts the same 1,034 cycles at the ports
+between the two last pairs, in the ``collide`` run of sign-off run
+``build/signoff/eco1_function``. An FC word is accepted only once the input
+stage is idle, so a held value always takes effect before the next FC word is
+accepted, unless the FFT paused inside a preamble symbol.
+
+While the decoder holds ``sb_ready`` low, the frame's last pair may wait for
+output credit, and the wait grows by that time.
+
 Colliding requests
 ------------------
 
@@ -201,8 +307,29 @@ Colliding requests
      - the order is free; the value left is either one
    * - host write to ``SLOT``, ``NOISE`` during a frame
      - applies from the next FC word on
-   * - host write to ``LAST_PAIR`` during a frame or preamble
-     - the length of the symbol in progress is not specified
+   * - host write to ``LAST_PAIR`` during a frame or a preamble symbol
+     - from release 1.1, held until the next symbol boundary outside a
+       frame, with ``STATUS`` bit 10 set, as described under `Symbol length
+       changes`_; in release 1.0 the length of the symbol in progress is not
+       specified
+   * - host write to ``LAST_PAIR`` while a value is held
+     - the new value replaces the held one and waits for the same boundary,
+       bit 10 stays set
+   * - host write to ``LAST_PAIR`` in the cycle in which a held value takes
+       effect
+     - the written value takes effect in its place, the held value is
+       dropped, and bit 10 reads 0
+   * - host write to ``LAST_PAIR`` as an FC word is accepted
+     - a write performed up to the cycle of acceptance takes effect for the
+       frame, a later one is held until the frame has drained; a read of
+       ``LAST_PAIR`` during the frame gives the length it uses
+   * - core reset while a ``LAST_PAIR`` value is held
+     - the held value is dropped, ``LAST_PAIR`` reads 1023 and bit 10 reads 0
+   * - host write to ``LAST_PAIR`` in the first cycle after a core reset
+     - performed once the reset has passed the synchronizer, like any access,
+       and takes effect at once, because no frame is open and the expected
+       index is 0; it is held only if the FFT has started a preamble symbol
+       before the write lands
    * - host write 1 to a ``STATUS`` bit in the cycle in which its error
        recurs
      - the bit stays set

@@ -4,7 +4,7 @@ ECO_NAME := eco1
 ECO_DIR := build/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/last_pair.patch
-ECO_COPIED := design.json $(RTL) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+ECO_COPIED := design.json tb/README.rst $(RTL) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
   $(wildcard model/*.py)
 ECO_DESIGN := $(ECO_DIR)/design.json
 
@@ -56,9 +56,11 @@ $(BUILD)/patch_script.inputs: $(ECO_PATCH_INPUTS) FORCE
 	$(call stamp,$(ECO_PATCH_INPUTS),)
 
 $(BUILD)/patch.tcl: $(BUILD)/patch_script.inputs
+	rm -rf $(BUILD)/patch_proof
+	mkdir -p $(BUILD)/patch_proof
 	python3 scripts/eco_patch.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH) --def $(BASE)/eco.def \
 	  --chains $(BASE)/scan_chains.json --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --prefix $(ECO) \
-	  --tcl $@ --chains-out $(BUILD)/scan_chains.json --report $(BUILD)/patch_report.txt
+	  --tcl $@ --chains-out $(BUILD)/scan_chains.json --report $(BUILD)/patch_report.txt --work $(BUILD)/patch_proof
 
 $(BUILD)/patch.inputs: $(BUILD)/patch.tcl $(BASE)/eco.odb $(ECO_STAGE_COMMON) flow/eco_patch.tcl FORCE
 	$(call stamp,$(BUILD)/patch.tcl $(BASE)/eco.odb $(ECO_STAGE_COMMON) flow/eco_patch.tcl,$(PNR_VERSION))
@@ -86,7 +88,7 @@ endif
 
 # Sign-off of both revisions after the ECO, with the project's own checks on the patched RTL,
 # bench and layouts
-ECO_CHECKS = RTL="$(ECO_RTL)" XCHECK_NETLIST=$(ECO_SYNTH) BENCH_FILES=$(ECO_SRC)/tb/rxdm_tb.sv \
+ECO_CHECK_VARS = RTL="$(ECO_RTL)" XCHECK_NETLIST=$(ECO_SYNTH) BENCH_FILES=$(ECO_SRC)/tb/rxdm_tb.sv \
   PINS_A=build/rxdm_$(ECO_NAME)/final.def PINS_B=build/rxdm_revb_$(ECO_NAME)/final.def
 
 .PHONY: eco-signoff
@@ -95,5 +97,6 @@ eco-signoff:
 	$(MAKE) REV=B ECO=$(ECO_NAME) views
 	signoff run signoff/rxdm_$(ECO_NAME).toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/rxdm_revb_$(ECO_NAME).toml -j $(SIGNOFF_JOBS)
-	$(MAKE) REV=A ECO=$(ECO_NAME) $(ECO_CHECKS) floorplan-check scan-shift xcheck clock-report pins read-check eco-equiv
-	$(MAKE) REV=B ECO=$(ECO_NAME) $(ECO_CHECKS) floorplan-check scan-shift clock-report eco-equiv
+	$(MAKE) REV=A ECO=$(ECO_NAME) $(ECO_CHECK_VARS) floorplan-check scan-shift xcheck clock-report pins read-check eco-equiv \
+	  eco-rule-check eco-rule-check-bad
+	$(MAKE) REV=B ECO=$(ECO_NAME) $(ECO_CHECK_VARS) floorplan-check scan-shift clock-report eco-equiv
