@@ -28,8 +28,9 @@ run the view check described below.
        whole outline on Metal1 to TopMetal1 except the keep-out square
    * - ``final.v``
      - routed netlist, without filler cells
-   * - ``final.spef``
-     - parasitics of the routed design at the nominal extraction corner
+   * - ``rxdm_slow.spef``, ``rxdm_typ.spef``, ``rxdm_fast.spef``
+     - parasitics of the routed design for the slow, typical and fast
+       corners, the files that sign-off times (see below)
    * - ``final.def``
      - routed design
    * - ``rxdm_func.sdc``, ``rxdm_shift.sdc``
@@ -52,20 +53,63 @@ run the view check described below.
 
 Revision B's libraries have the same names with ``rxdm_b``. Each model was
 written in a session with only its own corner's libraries loaded, on the
-routed design with its SPEF and a propagated clock tree, from the hand-off
-SDC of its mode without the driving cells. Outputs drive 20 fF and inputs
-have an ideal edge, so the chip's own driver and slew apply. Setup and hold
-arcs include the block's 5% on-chip variation. Clock-to-output arcs are
-nominal, so the chip must apply its own derate to them, and clock
-uncertainty is left to the chip. In the shift models ``scan_in`` has setup
-and hold arcs, ``scan_out`` has clock-to-output arcs, and ``scan_en`` and
-``test_mode`` are static controls with no arc.
+routed design with its corner's SPEF and a propagated clock tree, from the
+hand-off SDC of its mode without the driving cells. Outputs drive 20 fF and
+inputs have an ideal edge, so the chip's own driver and slew apply. Setup and
+hold arcs include the block's 5% on-chip variation. Clock-to-output arcs are
+nominal, so the chip must apply its own derate to them, and clock uncertainty
+is left to the chip. In the shift models ``scan_in`` has setup and hold arcs,
+``scan_out`` has clock-to-output arcs, and ``scan_en`` and ``test_mode`` are
+static controls with no arc.
 
 The models leave out the 8.5 ns bounds on the crossings between ``clk_core``
 and ``clk_host`` and on the reset inputs, which are exceptions inside the
 block. The resets keep only the checks at their synchronizers, so the chip
 should bound its reset paths itself. The SRAM models are the kit's, so every
 figure that rests on them carries the kit's accuracy.
+
+Parasitics
+~~~~~~~~~~
+
+The views hand off the parasitics that sign-off times, one file per corner.
+``make views`` has the sign-off command extract the final layout
+(``signoff run CONFIG --only parasitics``) and copies its three files. They
+come from one extraction with the kit's rules and the technology LEF's via
+resistances, and differ only in the ``*C_UNIT`` header line, because
+sign-off scales the capacitance by corner and leaves the resistance as
+extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - corner
+     - ``*C_UNIT``
+     - models written with it
+   * - ``rxdm_slow.spef``
+     - 1.08 V 125 C
+     - 1.12 PF
+     - ``func_slow``, ``shift_slow``
+   * - ``rxdm_typ.spef``
+     - 1.20 V 25 C
+     - 1 PF
+     - ``func_typ``
+   * - ``rxdm_fast.spef``
+     - 1.32 V -40 C
+     - 0.88 PF
+     - ``func_fast``, ``shift_fast``
+
+A timing session of the chip should read each file with the libraries of its
+own corner.
+
+The flow's own extraction (``final.spef`` in the build folder, which the
+clock report reads) is not handed off. It reads the same rules and via
+resistances but is computed by another program. On the release 1.0 layouts
+it held 2.7% (revision A) and 2.4% (revision B) more wire capacitance than
+sign-off's extraction, 7.6% and 7.2% more on the median net, 1.1% and 1.5%
+less on the nets above 50 fF, and 0.4% less resistance. With it, the view
+check's timing of the routed DEF gave worst setup slacks 64 ps and 102 ps
+lower than with sign-off's files, and hold slacks within 3 ps.
 
 Constraints
 -----------
@@ -279,9 +323,10 @@ Checks of the views
 -------------------
 
 ``scripts/check_views.py``, run by ``make views``, holds the views of a
-revision to each other and to the layout. It fails on a copy of the views
-with one LEF pin on the wrong layer and an SDC that names a missing port
-(``make views-bad``).
+revision to each other and to the layout. ``make views-bad`` shows it failing
+on a copy of the views with one LEF pin on the wrong layer, an SDC that names
+a missing port and a slow SPEF with the typical unit, and on a copy without
+the fast SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -305,23 +350,33 @@ with one LEF pin on the wrong layer and an SDC that names a missing port
      - no LEF obstruction inside the square on the layers that the DEF
        blocks there
      - exact
+   * - spef
+     - the slow and fast SPEF are the typical one with only the
+       ``*C_UNIT`` line changed, to 1.12 and 0.88 times its unit
+     - exact
    * - sdc
-     - each hand-off SDC loads in a plain timing session with the netlist,
-       the kit's Liberty files and the SPEF, matches no missing object, and
-       gives the block's worst setup and hold slack per mode and corner
-     - 10 ps, because the hand-off SDC names one reference register for both
-       corners where the block's own session takes each corner's
+     - at the slow, typical and fast corners, each hand-off SDC loads in a
+       plain timing session with the netlist, the kit's Liberty files of
+       that corner and that corner's SPEF, matches no missing object, and
+       gives the block's worst setup and hold slack per mode. The block is
+       timed with the same SPEF, and the wire capacitance of ``clk_core``
+       that every session reads must follow the corner's scale.
+     - 10 ps, because the hand-off SDC names one reference register for all
+       corners where the block's own session takes each corner's, and 0.1%
+       on the scale
    * - models
      - an arc for every port with a budget, and a wrapper of two registers
        round each model, timed with the port budgets, agrees with the
-       block's own port timing
+       block's own port timing at the model's corner
      - 20 ps, the interpolation of the models' tables
 
-In the release run (``runs/05_release.rst``) every item passed on both
-revisions. The
-largest differences were 2.2 ps (revision A) and 5.4 ps (revision B) between
-the hand-off SDC's slack and the block's, and 8.4 ps and 7.9 ps between a
-wrapper's port slack and the block's.
+With the corner SPEFs, every item passed on both revisions in
+``make REV=A views`` and ``make REV=B views`` on the release layouts. The
+largest differences were 5.2 ps (revision A) and 3.2 ps (revision B) between
+the hand-off SDC's slack and the block's, and 8.4 ps and 7.8 ps between a
+wrapper's port slack and the block's. The wire capacitance of ``clk_core``
+was 10.096, 9.015 and 7.933 fF (revision A) and 9.928, 8.864 and 7.801 fF
+(revision B) at the slow, typical and fast corners, in every session.
 
 What is not done or not checked
 -------------------------------
@@ -342,8 +397,5 @@ What is not done or not checked
        release layouts (``runs/05_release.rst``).
    * - IR drop from the chip's supplies
      - The block's drop is taken with ideal TopMetal1 straps.
-   * - the SPEF's corners
-     - ``final.spef`` is the nominal extraction. Sign-off scales it by 1.12
-       and 0.88 for its slow and fast corners.
    * - ``clk_host`` above 50 MHz
      - The register port is timed at 50 MHz only.

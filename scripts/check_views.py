@@ -16,12 +16,23 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "rxdm"
 MODES = ("func", "shift")
 MODEL_CORNERS = {"func": ("slow", "typ", "fast"), "shift": ("slow", "fast")}
-TIMED_CORNERS = ("slow", "fast")
-ITEMS = ("ports", "pins", "supply", "keepout", "sdc", "models")
+TIMED_CORNERS = ("slow", "typ", "fast")
+ITEMS = ("ports", "pins", "supply", "keepout", "spef", "sdc", "models")
 EXCEPTION = (r"^(set_false_path|set_max_delay|set_min_delay|set_multicycle_path|set_case_analysis|"
              r"set_disable_timing|set_clock_groups|set_clock_sense)\b")
 
-# The hand-off SDC names one reference register for both corners, where the block's own session
+# Sign-off extracts the layout once and times each corner on that extraction with its capacitance
+# scaled by these factors and its resistance as extracted.
+SPEF_SCALES = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+SPEF_UNIT = re.compile(r"^\*C_UNIT\b.*$", re.M)
+NOMINAL_SPEF = "rxdm_typ.spef"
+
+# Each timing session reports the wire capacitance of the clock input as it was read, which must
+# follow the corner's unit.
+PARASITICS_NET = "clk_core"
+PARASITICS_TOLERANCE = 0.001
+
+# The hand-off SDC names one reference register for every corner, where the block's own session
 # picks the register nearest the mean at its corner. Their arrivals differ by a few ps, and a lost
 # exception, budget or reference register moves a slack by far more.
 SDC_TOLERANCE_NS = 0.010
@@ -452,7 +463,8 @@ class Constraints:
 
 def read_table(path):
     """Rows of a timing session's output: worst, reference, port, pin and unannotated lines."""
-    table = {"worst": {}, "reference": {}, "port": {}, "pin": {}, "unannotated": [], "warnings": []}
+    table = {"worst": {}, "reference": {}, "port": {}, "pin": {}, "unannotated": [], "warnings": [],
+             "parasitics": None}
     inside_sdc = False
     for line in read_text(path).splitlines():
         fields = line.split("\t")
@@ -470,6 +482,8 @@ def read_table(path):
             table[fields[0]][fields[1]] = tuple(slack(value) for value in fields[2:])
         elif fields[0] == "unannotated" and len(fields) == 3:
             table["unannotated"].append((fields[1], int(fields[2])))
+        elif fields[0] == "parasitics" and len(fields) == 3:
+            table["parasitics"] = (fields[1], float(fields[2]))
     return table
 
 
@@ -510,22 +524,34 @@ def without_drivers(source, target):
                           if not line.startswith("set_driving_cell"))
 
 
+def corner_spef(views, corner):
+    return os.path.join(views, f"{TOP}_{corner}.spef")
+
+
 def time_views(args, views, revision, bare_too):
     """The block on the committed SDC as sign-off reads it, and the hand-off netlist on the hand-off
-    SDC, with and without its driving cells, at each mode and timed corner."""
+    SDC, at each mode and timed corner with that corner's SPEF. The netlist is timed without the
+    driving cells too at each corner that has a model."""
+    for corner in TIMED_CORNERS:
+        if not os.path.isfile(corner_spef(views, corner)):
+            raise CannotRun(f"no {os.path.basename(corner_spef(views, corner))} to time the {corner} corner with")
     jobs = {}
     for mode in MODES:
         handoff = os.path.join(views, f"{TOP}_{mode}.sdc")
         bare = os.path.join(args.work, f"{TOP}_{mode}_bare.sdc")
         without_drivers(handoff, bare)
         for corner in TIMED_CORNERS:
-            common = {"CHECK_CORNER": corner, "REVISION": revision, "CHECK_SPEF": os.path.join(views, "final.spef")}
+            common = {"CHECK_CORNER": corner, "REVISION": revision, "CHECK_SPEF": corner_spef(views, corner),
+                      "CHECK_NET": PARASITICS_NET}
             jobs[("block", mode, corner)] = (
                 args.openroad, "check_views_timing.tcl",
                 dict(common, CHECK_DEF=os.path.join(views, "final.def"),
                      CHECK_SDC=os.path.join(args.constraints, f"{TOP}_{mode}.sdc")),
                 os.path.join(args.work, f"block_{mode}_{corner}.log"))
-            for name, sdc in (("handoff", handoff), ("bare", bare))[:2 if bare_too else 1]:
+            sessions = [("handoff", handoff)]
+            if bare_too and corner in MODEL_CORNERS[mode]:
+                sessions.append(("bare", bare))
+            for name, sdc in sessions:
                 jobs[(name, mode, corner)] = (
                     args.sta, "check_views_timing.tcl",
                     dict(common, CHECK_NETLIST=os.path.join(views, "final.v"), CHECK_SDC=sdc),
@@ -686,8 +712,79 @@ def check_keepout(report, layout, abstract):
                                                              if reserved else "no layer reserved"))
 
 
+def spef_unit(text, label, faults):
+    """Start, end, written value, value and unit of a SPEF's one capacitance unit line."""
+    lines = list(SPEF_UNIT.finditer(text))
+    if len(lines) != 1:
+        faults.append(f"{label}: {len(lines)} capacitance unit lines, expected one")
+        return None
+    fields = lines[0].group(0).split()
+    if len(fields) != 3 or not re.match(r"^[0-9.]+(e[-+]?[0-9]+)?$", fields[1]):
+        faults.append(f"{label}: cannot read '{lines[0].group(0)}'")
+        return None
+    return lines[0].start(), lines[0].end(), fields[1], float(fields[1]), fields[2]
+
+
+def check_spef(report, views):
+    faults = []
+    nominal = read_text(os.path.join(views, NOMINAL_SPEF))
+    unit = spef_unit(nominal, NOMINAL_SPEF, faults)
+    if unit is None:
+        report.result("spef", faults, "no nominal capacitance unit to scale")
+        return
+    start, end, _, value, name = unit
+    for corner, scale in SPEF_SCALES.items():
+        path = corner_spef(views, corner)
+        label = os.path.basename(path)
+        if not os.path.isfile(path):
+            faults.append(f"{label} is missing")
+            continue
+        text = read_text(path)
+        found = spef_unit(text, label, faults)
+        if found is None:
+            continue
+        corner_start, corner_end, written, corner_value, corner_name = found
+        wanted = value * scale
+        if corner_name != name or abs(corner_value - wanted) > 1e-9 * wanted:
+            faults.append(f"{label}: capacitance unit {written} {corner_name}, expected {wanted:g} {name}, "
+                          f"{scale:g} times {NOMINAL_SPEF}'s")
+        if text[:corner_start] != nominal[:start] or text[corner_end:] != nominal[end:]:
+            line = next((number for number, (ours, theirs) in
+                         enumerate(zip(text.splitlines(), nominal.splitlines()), 1)
+                         if ours != theirs and not ours.startswith("*C_UNIT")),
+                        min(text.count("\n"), nominal.count("\n")) + 1)
+            faults.append(f"{label} differs from {NOMINAL_SPEF} beyond the capacitance unit, first at line {line}")
+    scaled = ", ".join(f"{corner} {value * scale:g} {name}" for corner, scale in SPEF_SCALES.items())
+    report.result("spef", faults, f"each corner's SPEF is {NOMINAL_SPEF} with its capacitance unit scaled as "
+                                  f"sign-off scales it ({scaled}), and nothing else changed")
+
+
+def check_parasitics(tables, faults):
+    """Each session read its own corner's SPEF, and the timer saw the capacitance scaled by it."""
+    rows = []
+    for mode in MODES:
+        for source in ("handoff", "block"):
+            wires = {}
+            for corner in TIMED_CORNERS:
+                seen = tables[(source, mode, corner)]["parasitics"]
+                wanted = os.path.basename(corner_spef("", corner))
+                if seen is None or seen[0] != wanted:
+                    faults.append(f"{mode} {corner}: the {source} session read {seen and seen[0]}, not {wanted}")
+                    continue
+                wires[corner] = seen[1]
+            typical = wires.get("typ")
+            for corner, wire in wires.items() if typical else ():
+                expected = SPEF_SCALES[corner] / SPEF_SCALES["typ"]
+                if abs(wire / typical / expected - 1) > PARASITICS_TOLERANCE:
+                    faults.append(f"{mode} {corner}: {PARASITICS_NET} wire capacitance {1000 * wire:.3f} fF in the "
+                                  f"{source} session, {wire / typical:.4f} times typical, expected {expected:g}")
+            rows.append((mode, source, wires))
+    return rows
+
+
 def check_sdc(report, views, widths, tables):
     faults = []
+    parasitics = check_parasitics(tables, faults)
     rows = []
     for mode in MODES:
         sdc = os.path.join(views, f"{TOP}_{mode}.sdc")
@@ -737,6 +834,10 @@ def check_sdc(report, views, widths, tables):
                 if worst_apart[0] > SDC_TOLERANCE_NS:
                     faults.append(f"{mode} {corner}: {worst_apart[1]} {('setup', 'hold')[worst_apart[2]]} slack "
                                   f"apart by {worst_apart[0] * 1000:.1f} ps")
+    print(f"{'mode':6} {'session':8} " + " ".join(f"{PARASITICS_NET + ' ' + corner:>15}" for corner in TIMED_CORNERS))
+    for mode, source, wires in parasitics:
+        print(f"{mode:6} {source:8} " + " ".join(f"{1000 * wires[corner]:12.3f} fF" if corner in wires else f"{'-':>15}"
+                                             for corner in TIMED_CORNERS))
     print(f"{'mode':6} {'corner':6} {'slack':11} {'hand-off':>9} {'block':>9} {'apart':>8}")
     for mode, corner, name, handoff, own in rows:
         if handoff is None:
@@ -745,7 +846,8 @@ def check_sdc(report, views, widths, tables):
         else:
             print(f"{mode:6} {corner:6} {name:11} {handoff:9.4f} {own:9.4f} {1000 * (handoff - own):6.1f}ps")
     report.result("sdc", faults, f"hand-off SDCs load in a plain timing session without a warning, every exception "
-                                 f"with its reason, and give the block's slacks within {SDC_TOLERANCE_NS * 1000:.0f} ps")
+                                 f"with its reason, and give the block's slacks within {SDC_TOLERANCE_NS * 1000:.0f} ps "
+                                 f"at the {', '.join(TIMED_CORNERS)} corners, each with its own SPEF")
 
 
 def widths_to_bits(widths):
@@ -863,8 +965,6 @@ def check_models(report, views, args, revision, widths, tables):
             for port in constraints.cases:
                 if model.arcs.get(port):
                     faults.append(f"{name}: {port} is held by case analysis but has arcs {model.arcs[port]}")
-            if corner not in TIMED_CORNERS:
-                continue
             wrapper_v = os.path.join(args.work, f"wrapper_{mode}_{corner}.v")
             wrapper_sdc = os.path.join(args.work, f"wrapper_{mode}_{corner}.sdc")
             write_wrapper(wrapper_v, wrapper_sdc, widths, constraints, tables[("bare", mode, corner)])
@@ -949,6 +1049,8 @@ def main():
             check_supply(report, layout, abstract)
         if "keepout" in items:
             check_keepout(report, layout, abstract)
+        if "spef" in items:
+            check_spef(report, args.views)
         if {"sdc", "models"} & set(items):
             tables = time_views(args, args.views, args.revision, "models" in items)
             if "sdc" in items:

@@ -7,7 +7,7 @@ set corner $::env(CHECK_CORNER)
 if {[info exists ::env(CHECK_DEF)]} {
     read_lefs
 }
-foreach lib [dict get $corner_libs $corner] {
+foreach lib [dict get $view_libs $corner] {
     read_liberty $lib
 }
 if {[info exists ::env(CHECK_DEF)]} {
@@ -17,6 +17,13 @@ if {[info exists ::env(CHECK_DEF)]} {
     link_design $design
 }
 read_spef $::env(CHECK_SPEF)
+
+# Wire capacitance of one net as read, which follows the SPEF's capacitance unit
+with_output_to_variable net_report {report_net -digits 8 $::env(CHECK_NET)}
+if {![regexp {Wire capacitance: ([0-9.]+(?:e-?[0-9]+)?)} $net_report -> wire]} {
+    error "no wire capacitance of $::env(CHECK_NET): $net_report"
+}
+puts [join [list parasitics [file tail $::env(CHECK_SPEF)] $wire] \t]
 
 # Drivers left without parasitics, each with its count of loads
 with_output_to_variable report {report_parasitic_annotation -report_unannotated}

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] .. flow config.tcl]
 
 set corner $::env(CHECK_CORNER)
-read_liberty [lindex [dict get $corner_libs $corner] 0]
+read_liberty [lindex [dict get $view_libs $corner] 0]
 read_liberty $::env(CHECK_MODEL)
 read_verilog $::env(CHECK_WRAPPER)
 link_design $::env(CHECK_WRAPPER_TOP)
