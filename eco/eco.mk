@@ -69,8 +69,14 @@ $(BUILD)/patch.odb: $(BUILD)/patch.inputs
 	@mkdir -p $(LOGS)
 	export ECO_BASE_DIR=$(CURDIR)/$(BASE); $(call pnr_run,flow/eco_patch.tcl,$(LOGS)/patch.log)
 
-$(BUILD)/eco.inputs: $(BUILD)/patch.odb $(ECO_STAGE_COMMON) flow/eco_repair.tcl FORCE
-	$(call stamp,$(BUILD)/patch.odb $(ECO_STAGE_COMMON) flow/eco_repair.tcl,$(PNR_VERSION))
+# Sign-off's own extraction of the patched layout, which the repair reads
+ECO_SIGNOFF_SPEF := $(BUILD)/patch_parasitics/parasitics/slow_1p08V_125C.spef
+
+$(ECO_SIGNOFF_SPEF): $(BUILD)/patch.odb
+	signoff run $(CONFIG) -D layout=patch --only parasitics --out $(BUILD)/patch_parasitics -j $(SIGNOFF_JOBS)
+
+$(BUILD)/eco.inputs: $(BUILD)/patch.odb $(ECO_SIGNOFF_SPEF) $(ECO_STAGE_COMMON) flow/eco_repair.tcl FORCE
+	$(call stamp,$(BUILD)/patch.odb $(BUILD)/patch_parasitics/parasitics/*.spef $(ECO_STAGE_COMMON) flow/eco_repair.tcl,$(PNR_VERSION))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	@mkdir -p $(LOGS)

@@ -93,6 +93,24 @@ proc eco_read_corner_parasitics {name} {
     }
 }
 
+# Sign-off's own parasitics of the layout, each corner's file for its scenes
+set signoff_corner_spef {slow slow_1p08V_125C fast fast_1p32V_m40C}
+
+proc eco_read_signoff_parasitics {folder} {
+    dict for {corner name} $::signoff_corner_spef {
+        set file $folder/parasitics/$name.spef
+        if {![file exists $file]} {
+            error "sign-off wrote no parasitics $file"
+        }
+        foreach scene [sta::scenes] {
+            set scene_name [$scene name]
+            if {[string match *_$corner $scene_name]} {
+                read_spef -corner $scene_name $file
+            }
+        }
+    }
+}
+
 # Worst slack and limit violations of every scene, one line each
 proc eco_report_scenes {label} {
     foreach scene [sta::scenes] {

@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 eco_open $build_dir/patch.odb
 
-eco_read_corner_parasitics repair_before
+# Sign-off extracted the patched layout itself (patch_parasitics), so repair sees its figures.
+eco_read_signoff_parasitics $build_dir/patch_parasitics
 eco_report_scenes before
 set before [eco_cell_snapshot]
 
@@ -53,6 +54,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# After the repair our own extraction, scaled to the same corners, stands in until sign-off.
 eco_read_corner_parasitics repair_after
 eco_report_scenes after
 save_stage eco

@@ -3,9 +3,13 @@ include = "signoff/rxdm.limits.toml"
 design = "build/eco1/design.json"
 patience = 3
 
+# The ECO's repair stage has sign-off extract its patched layout (-D layout=patch).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/eco1/synth/rxdm.v"
-def = "build/rxdm_revb_eco1/final.def"
+def = "build/rxdm_revb_eco1/$layout.def"
 gds = "build/rxdm_revb_eco1/final.gds"
 
 [[macro]]
