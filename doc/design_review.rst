@@ -228,3 +228,94 @@ Closure cases
        reloads, and the host cannot read the robust buffers.
      - ``make read-check``; listed as a mutant survivor in
        ``tb/README.rst``
+
+ECO 1 cases
+-----------
+
+The late change of ``LAST_PAIR`` (:doc:`eco`) was reviewed for its own
+hazards, in the logic and in the layout script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A held value applied in the middle of a symbol gives the input stage
+       and the tone-map reader different lengths for one symbol, so pair
+       order and codes break.
+     - serious
+     - A value takes effect only in a boundary cycle, which is the cycle
+       that takes a symbol's last pair or a cycle that takes no pair with
+       the expected index at 0, outside a frame.
+     - ``collide`` (writes mid-preamble and the sweep around a symbol's
+       end); ``make eco-rule-check``, which asserts the rule in every cycle
+       of every run
+   * - E2
+     - After a frame closes, its last pairs still wait in the input queue
+       for codes that the tone-map reader fetches with ``LAST_PAIR``. A
+       value applied at the next preamble boundary gives those pairs the
+       new length's codes.
+     - serious
+     - The frame counts as open for the rule until its last payload pair
+       has issued (``frame_drained``).
+     - ``collide`` (frame of one-pair symbols); ``make eco-rule-check-bad``,
+       where a copy without the drain condition fails the rule check and
+       the bench on wrong soft bits
+   * - E3
+     - A held value that waits for a gap never takes effect when frames
+       and preambles follow each other with no gap.
+     - serious
+     - The cycle that takes a preamble's last pair is a boundary, so no gap
+       is needed. With 2,048-carrier symbols back to back a value held over
+       a frame takes effect 1,034 cycles after the frame's last pair.
+     - ``collide`` (frame followed at once by a preamble; the wait counted
+       by the bench and by the rule check)
+   * - E4
+     - A held value lost, or kept, across a core reset, or a write just
+       after the reset held for no reason.
+     - serious
+     - The core reset clears the held flag and sets ``LAST_PAIR`` to 1023.
+       The first cycles after a reset are boundaries.
+     - ``collide`` (resets with a value held, a write as the first access
+       after a reset); ``reset_core`` (reset mid-frame with a value held);
+       rule check counts of both cases
+   * - E5
+     - A write in the cycle in which a held value is applied, or in the
+       cycle after an FC word is accepted, when the tone-map reader loads
+       ``LAST_PAIR``.
+     - minor
+     - The write wins over the held value. The cycle after acceptance is
+       not a boundary.
+     - ``collide`` (sweeps over a symbol's end and over FC acceptance); rule
+       check counts of both cases
+   * - E6
+     - A new flop left off the scan chains, or clocked from a branch that
+       the tree did not balance, so scan and hold fail on it.
+     - serious
+     - Each new flop is a scan flop put into the nearest chain and clocked
+       from the nearest leaf of the existing tree with room below the
+       fanout limit.
+     - scan shift through all nine chains of both ECO layouts; sign-off's
+       clock checks; ``make clock-report``
+   * - E7
+     - Hold on the new clock connections and scan links: a new flop's scan
+       input comes from a neighbour a few microns away.
+     - serious
+     - The repair stage times hold on sign-off's fast parasitics and pads
+       the short paths before the final route.
+     - sign-off hold at the fast corner in both modes
+   * - E8
+     - The patch copies a cone but takes an existing net whose values
+       matched by chance, or misses an input whose function changed.
+     - serious
+     - Every reused net is proven equal to the new one by SAT first. An
+       equivalence check of the ECO netlist against the patched RTL ends
+       the flow.
+     - sign-off's ``equiv`` and ``rtl`` checks on both ECO layouts; the
+       first patch of revision A failed ``equiv`` on 21 registers
+       (``runs/06_eco1.rst``)
