@@ -4,7 +4,10 @@ ECO_NAME := eco1
 ECO_DIR := build/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/last_pair.patch
-ECO_COPIED := design.json tb/README.rst $(RTL) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+# The release's own file list, which a checker's RTL override on the command line leaves alone
+ECO_RELEASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_COPIED := design.json tb/README.rst $(ECO_RELEASE_RTL) \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
   $(wildcard model/*.py)
 ECO_DESIGN := $(ECO_DIR)/design.json
 
@@ -25,7 +28,7 @@ eco-source: $(ECO_DESIGN)
 # Synthesis of the patched RTL, with the release's script and constraints
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(ECO_RELEASE_RTL))
 
 $(ECO_SYNTH_DIR)/synth.inputs: $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl FORCE
 	$(call stamp,$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_VERSION))

@@ -20,7 +20,7 @@ $(BUILD)/views.inputs: $(BUILD)/final.odb $(FLOW_COMMON) $(VIEW_SCRIPTS) FORCE
 	$(call stamp,$(BUILD)/final.odb $(FLOW_COMMON) $(VIEW_SCRIPTS),$(PNR_VERSION))
 
 # Hand-off SDC by mode, from the committed SDC as the routed database resolves it
-$(HANDOFF_SDC) &: $(BUILD)/views.inputs
+$(HANDOFF_SDC) &: $(BUILD)/views.inputs $(CORNER_SPEF)
 	@mkdir -p $(LOGS) $(HANDOFF_DIR)
 	for mode in $(VIEW_MODES); do \
 	  export VIEW_MODE=$$mode HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR); \

@@ -17,8 +17,11 @@ dict for {corner libs} $corner_libs {
     define_scene ${mode}_$corner -mode $mode -liberty $libs
 }
 
-# The reference registers follow the routed clock tree, so the parasitics come before the SDC.
-read_spef $build_dir/final.spef
+# The reference registers follow the routed clock tree, so the parasitics come before the SDC,
+# each corner's hand-off file for its scene.
+dict for {corner libs} $corner_libs {
+    read_spef -corner ${mode}_$corner $build_dir/rxdm_$corner.spef
+}
 set ::clock_tree_built 1
 
 # Source lines of the exceptions and port delays
