@@ -14,6 +14,21 @@ rxdm,setup_slack_ns,0.956923
 rxdm,synth_cells,30576
 rxdm,timed_endpoints,28032
 rxdm,wire_length_um,2.31139e+06
+rxdm_eco1,bench_fc_to_payload_cycles,1
+rxdm_eco1,bench_symbol_lane_cycles,2047
+rxdm_eco1,cell_area_um2,709118
+rxdm_eco1,core_area_um2,3.35263e+06
+rxdm_eco1,die_area_um2,3.43284e+06
+rxdm_eco1,excepted_endpoints,2406
+rxdm_eco1,exceptions,16
+rxdm_eco1,hold_slack_ns,0.09916
+rxdm_eco1,max_delays_ns,8.5
+rxdm_eco1,period_ns,8.51
+rxdm_eco1,power_mw,29.6607
+rxdm_eco1,setup_slack_ns,0.957549
+rxdm_eco1,synth_cells,30566
+rxdm_eco1,timed_endpoints,28104
+rxdm_eco1,wire_length_um,2.32619e+06
 rxdm_revb,bench_fc_to_payload_cycles,1
 rxdm_revb,bench_symbol_lane_cycles,2047
 rxdm_revb,cell_area_um2,713366
@@ -29,3 +44,18 @@ rxdm_revb,setup_slack_ns,0.774969
 rxdm_revb,synth_cells,30576
 rxdm_revb,timed_endpoints,28032
 rxdm_revb,wire_length_um,2.26767e+06
+rxdm_revb_eco1,bench_fc_to_payload_cycles,1
+rxdm_revb_eco1,bench_symbol_lane_cycles,2047
+rxdm_revb_eco1,cell_area_um2,714888
+rxdm_revb_eco1,core_area_um2,2.99414e+06
+rxdm_revb_eco1,die_area_um2,3.06928e+06
+rxdm_revb_eco1,excepted_endpoints,2406
+rxdm_revb_eco1,exceptions,16
+rxdm_revb_eco1,hold_slack_ns,0.100918
+rxdm_revb_eco1,max_delays_ns,8.5
+rxdm_revb_eco1,period_ns,8.51
+rxdm_revb_eco1,power_mw,29.7728
+rxdm_revb_eco1,setup_slack_ns,0.706208
+rxdm_revb_eco1,synth_cells,30566
+rxdm_revb_eco1,timed_endpoints,28104
+rxdm_revb_eco1,wire_length_um,2.28448e+06
