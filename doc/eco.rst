@@ -119,36 +119,39 @@ Figures are from the runs recorded in ``runs/06_eco1.rst``.
    * - changed inputs
      - 48
      - 48
+   * - nets that matched by value, of them proven equal and reused
+     - 656, 651, 51 reused
+     - 673, 668, 58 reused
    * - cells added by the patch, of them flops
-     - 61, 12
      - 65, 12
+     - 66, 12
    * - cells swept
      - 8
      - 11
    * - cells added by the repair, resized
-     - 20, 5
-     - 45, 22
+     - 23, 5
+     - 46, 22
    * - nets routed again, patch and repair
-     - 139, 46
-     - 155, 128
+     - 145, 51
+     - 156, 131
    * - router violations after each route
      - 0, 0
      - 0, 0
    * - sign-off's figures against release 1.0: cells added, removed,
        resized, moved, nets rerouted
-     - 81, 8, 5, 0, 237
-     - 110, 11, 22, 0, 321
+     - 88, 8, 5, 0, 242
+     - 112, 11, 22, 0, 323
 
 The 48 changed inputs are the ten ``LAST_PAIR`` flops, the enable of their
 clock gate, bit 10 of the host bridge's read data register, and the data,
 clock and reset inputs of the twelve new flops. The two revisions differ
 because their release layouts were repaired differently. A net can be reused
 only where the gate that drives it in the release netlist is still in the
-layout under its name. Timing repair had rebuilt a few gates around the
-change in each layout, so revision B's patch builds seven gates that revision
-A reuses, and revision A's builds three that revision B reuses. For the same
-reason revision A sweeps one rebuilt gate and revision B a chain of four
-inverters. The swept cells are named in each revision's sign-off
+layout under its name, and timing repair had rebuilt a few gates around the
+change in each layout. So the two patches build slightly different sets of
+gates, and revision A sweeps one rebuilt gate where revision B sweeps a
+chain of four inverters. Revision B's repair adds more hold buffers, because
+it found 76 endpoints close to the hold margin against 23 on revision A. The swept cells are named in each revision's sign-off
 configuration under ``[frozen]``, which is the only exception there.
 
 What was not checked

@@ -12,9 +12,13 @@ same ports.
 Views
 -----
 
-``make REV=A views`` and ``make REV=B views`` write the views of each
-revision into ``build/rxdm/views`` and ``build/rxdm_revb/views``, and then
-run the view check described below.
+The views of release 1.1, the current hand-off, come from ``make REV=A
+ECO=eco1 views`` and ``make REV=B ECO=eco1 views``, which write them into
+``build/rxdm_eco1/views`` and ``build/rxdm_revb_eco1/views`` and then run the
+view check described below. ``make REV=A views`` and ``make REV=B views``
+write release 1.0's into ``build/rxdm/views`` and ``build/rxdm_revb/views``.
+Both releases have the same ports, pins, outlines, supply and keep-out, so
+the figures of this page hold for both unless a table names a release.
 
 .. list-table::
    :header-rows: 1
