@@ -64,9 +64,12 @@ index or a core reset.
 A payload pair that arrives while no frame is open is accepted and dropped,
 and it sets ``ERR_NOFRAME``. It does not move the expected index.
 
-``LAST_PAIR`` must only be written while no frame is open and no preamble is
-in progress. A write at another time gives a symbol length that is not
-specified.
+In release 1.0, ``LAST_PAIR`` must only be written while no frame is open and
+no preamble is in progress, and a write at another time gives a symbol length
+that is not specified. From release 1.1 a write is accepted at any time and
+held until the next symbol boundary outside a frame, so every symbol keeps
+the length it started with. :doc:`interface` (Symbol length changes) gives
+the exact rule, and :doc:`eco` the change.
 
 Channel estimation
 ------------------
