@@ -206,6 +206,19 @@ Sign-off
      - 0.081
      - 0.079
 
+Layout
+------
+
+.. image:: layout_a_eco1.png
+   :alt: Revision A after ECO 1, changed cells marked
+
+``layout_a_eco1.png`` draws revision A after the ECO (Metal1 only, drawn by
+``scripts/eco_png.py`` from ``build/rxdm_eco1/final.def``) with the 93 cells
+that the patch and the repair added or resized marked in red. The new flops
+and most of the patch's gates sit together between the register file's and
+the input stage's logic. Hold and fanout buffers are spread over the nets
+that the patch loaded.
+
 Own checks
 ----------
 
