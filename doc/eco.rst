@@ -65,27 +65,31 @@ revision, each stage saving its database:
 
 1. Synthesis of the patched RTL with the release's synthesis script and
    constraints (``build/eco1/synth``, shared by both revisions).
-2. ``scripts/eco_patch.py`` finds what changed and writes the edits. Every
-   register, clock-gate and macro input and every output port is compared
-   between the release netlist and the patched one by the value of its
-   fan-in cone under 4,096 random vectors, with the registers, macros and
-   ports as inputs of the same values in both. The vectors come in groups
-   with different odds of a one, so that wide compares see both values.
-   Synthesis restructures logic far from the change (a structural compare
-   flagged 4,329 inputs), while the values flag only the 48 inputs that the
-   change names. For each changed input the new cone is copied, and a net
-   whose values the release netlist already has is taken from the layout
-   instead, at the buffered copy nearest the new cell, once a SAT proof of
-   the two cones (Yosys's ``sat``, on the cells' Liberty functions) has
-   found them equal. Values alone are not enough: wide address decodes can
-   agree on every vector and still differ. The gates that
-   drive nothing afterwards are swept. Each new flop becomes a scan flop, is
-   clocked from the nearest leaf of the existing clock tree with room below
-   the fanout limit of 8, takes the scan enable from the nearest buffer of
-   its tree, and is put into the nearest clk_core chain after the flop it is
-   closest to. An input whose values did not change is left alone, so a
-   change that random values miss would stay out of the patch. Sign-off's
-   equivalence checks would then fail, and they are what proves the result.
+2. ``scripts/eco_patch.py`` finds what changed and writes the edits.
+
+   * Every register, clock-gate and macro input and every output port is
+     compared between the release netlist and the patched one by the value
+     of its fan-in cone under 4,096 random vectors. Registers, macros and
+     ports are the inputs, with the same values in both netlists, and the
+     vectors come in groups with different odds of a one, so that wide
+     compares see both values. Synthesis restructures logic far from the
+     change (a structural compare flagged 4,329 inputs), while the values
+     flag only the 48 inputs that the change names.
+   * For each changed input the new cone is copied. A net whose values the
+     release netlist already has is taken from the layout instead, at the
+     buffered copy nearest the new cell, once a SAT proof of the two cones
+     (Yosys's ``sat``, on the cells' Liberty functions) has found them
+     equal. Values alone are not enough, because wide address decodes can
+     agree on every vector and still differ.
+   * The gates that drive nothing afterwards are swept.
+   * Each new flop becomes a scan flop. It is clocked from the nearest leaf
+     of the existing clock tree with room below the fanout limit of 8, takes
+     the scan enable from the nearest buffer of its tree, and joins the
+     nearest clk_core chain after the flop that it is closest to.
+   * An input whose values did not change is left alone, so a change that
+     random values miss would stay out of the patch. Sign-off's equivalence
+     checks would then fail, and they are what proves the result.
+
 3. ``flow/eco_patch.tcl`` applies the edits to the revision's database after
    its post-route ECO stage, places the new cells at the mean position of
    what they connect to, legalizes them with every other cell locked, and
