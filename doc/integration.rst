@@ -211,8 +211,8 @@ TopMetal2, which the block does not use.
 
 The block's own static IR drop, with every TopMetal1 strap taken as an
 ideal supply, is 0.086% (revision A) and 0.090% (revision B) of the 1.08 V
-supply in the workload, from sign-off in the release run
-(``runs/05_release.rst``). The chip's grid down to the straps can
+supply in the workload, from sign-off in the release runs of both releases
+(``runs/05_release.rst``, ``runs/07_release_1_1.rst``). The chip's grid down to the straps can
 take the rest of the 3% limit, about 2.9%.
 
 Keep-out
@@ -257,7 +257,8 @@ is at most twice ``clk_core`` (:doc:`host_port`). In scan shift both run at
 
 Each entry gives the range of the latest arrival over the port registers and
 their mean in parentheses, from the clock report (``make clock-report``) of
-the release run (``runs/05_release.rst``).
+the release run of release 1.0 (``runs/05_release.rst``). In release 1.1
+the ECO moved no entry by more than 2 ps (``runs/07_release_1_1.rst``).
 
 Resets
 ------
@@ -374,13 +375,14 @@ the fast SPEF.
        block's own port timing at the model's corner
      - 20 ps, the interpolation of the models' tables
 
-With the corner SPEFs, every item passed on both revisions in
-``make REV=A views`` and ``make REV=B views`` on the release layouts. The
-largest differences were 5.2 ps (revision A) and 3.2 ps (revision B) between
-the hand-off SDC's slack and the block's, and 8.4 ps and 7.8 ps between a
-wrapper's port slack and the block's. The wire capacitance of ``clk_core``
-was 10.096, 9.015 and 7.933 fF (revision A) and 9.928, 8.864 and 7.801 fF
-(revision B) at the slow, typical and fast corners, in every session.
+In the release run of release 1.1 (``runs/07_release_1_1.rst``) every item
+passed on all four layouts. The largest differences between the hand-off
+SDC's slack and the block's were 5.9 ps (release 1.1, revision A), 3.7 ps
+(release 1.1, revision B), 1.8 ps and 3.2 ps (release 1.0), and between a
+wrapper's port slack and the block's 8.4 ps and 8.3 ps on both releases. The
+wire capacitance of ``clk_core`` that every session read was 9.466, 8.452
+and 7.438 fF (revision A) and 9.150, 8.170 and 7.190 fF (revision B) at the
+slow, typical and fast corners, the same on both releases.
 
 What is not done or not checked
 -------------------------------
@@ -398,7 +400,8 @@ What is not done or not checked
    * - the kit's extra DRC rules
      - Routine sign-off runs leave them out at this size, since they run for
        about two hours on one core. A separate run with them passed on both
-       release layouts (``runs/05_release.rst``).
+       release 1.0 layouts (``runs/05_release.rst``) and on revision B's
+       release 1.1 layout (``runs/07_release_1_1.rst``).
    * - IR drop from the chip's supplies
      - The block's drop is taken with ideal TopMetal1 straps.
    * - ``clk_host`` above 50 MHz

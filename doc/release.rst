@@ -1,5 +1,154 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``rxdm`` is commit 159832a. It is release 1.0 with
+functional ECO 1 made on the routed databases of both revisions: a write to
+``LAST_PAIR`` is accepted at any time and takes effect at the next symbol
+boundary outside a frame (:doc:`eco`, and the rule in :doc:`interface`).
+``make signoff`` in a fresh clone of that commit, with an empty build folder
+and an empty home directory, first rebuilt release 1.0 and signed it off with
+the same figures, then built the ECO on both databases, signed off both
+results, and passed the project's own checks on them
+(``runs/07_release_1_1.rst``). Every figure below comes from that run.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - outline
+     - 2,112.00 x 1,625.40 um, unchanged
+     - 1,888.32 x 1,625.40 um, unchanged
+   * - views, from ``make REV=A ECO=eco1 views`` and ``make REV=B ECO=eco1 views``
+     - ``build/rxdm_eco1/views``
+     - ``build/rxdm_revb_eco1/views``
+   * - timing model libraries
+     - ``rxdm_a_func_slow``, ``_typ``, ``_fast``, ``rxdm_a_shift_slow``,
+       ``_fast``
+     - ``rxdm_b_...``, the same set
+   * - sign-off configuration
+     - ``signoff/rxdm_eco1.toml``
+     - ``signoff/rxdm_revb_eco1.toml``
+   * - RTL, testbench and model
+     - the frozen sources with ``eco/last_pair.patch`` applied
+     - the same
+
+Each views folder holds the GDS, the LEF abstract, the routed netlist, the
+DEF, a SPEF for each of the slow, typical and fast corners, the hand-off SDC
+of each mode and the timing models. The ports, pins, outline, supply and
+keep-out are those of release 1.0, so either revision of release 1.1 drops
+into the chip in place of its release 1.0 view.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - revision A
+     - revision B
+   * - setup slack at 117.5 MHz, slow corner
+     - at least 0
+     - +0.958 ns
+     - +0.706 ns
+   * - hold slack, fast corner
+     - at least 0
+     - +0.099 ns
+     - +0.101 ns
+   * - scan shift at 25 MHz, setup and hold
+     - at least 0
+     - +3.26 ns, +0.099 ns
+     - +1.21 ns, +0.101 ns
+   * - size of the change against release 1.0
+     - at most 130 cells added, none moved (the plan)
+     - 88 added, 8 removed, 5 resized, 0 moved, 242 nets routed again
+     - 112 added, 11 removed, 22 resized, 0 moved, 323 nets routed again
+   * - ``die_area_um2``
+     - at most 3,432,900 (A), 3,069,300 (B)
+     - 3,432,845
+     - 3,069,275
+   * - utilization, core less keep-out
+     - 49% (A), 55% (B)
+     - 49.69%
+     - 55.98%
+   * - static IR drop
+     - at most 3%
+     - 0.086%
+     - 0.090%
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+   * - ``symbol_lane_cycles``, ``fc_to_payload_cycles``
+     - at most 2,048 and 6
+     - 2,047 and 1
+     - 2,047 and 1
+   * - cells, synthesized from the patched RTL
+     - about 31,000
+     - 30,566
+     - same netlist
+   * - coverage of the patched RTL, lines and branches
+     - 90%
+     - 99.5%, 98.8%
+     - same RTL
+   * - mutants of the patched RTL, all and control
+     - 26 of 30, 14 of 20
+     - 29 of 30, 20 of 20
+     - same RTL
+   * - pins against revision A
+     - north, south, west identical, east order kept
+     -
+     - identical, order kept
+
+Checks of the release
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff`` passed every check on all four layouts, with every recorded
+figure reproduced: 29 checks on ``rxdm``, 30 on ``rxdm_revb``, and 30 on
+each ECO layout (the lock check is not applicable in a clone that stands
+alone), whose ``[frozen]`` check holds ports, pins, pin order,
+outline and placement to release 1.0 with the swept gates as the only
+exception. On the ECO layouts the project's own checks passed: the floorplan
+and keep-out check, the view check (7 of 7 items on each revision), the scan
+shift through all nine chains with the twelve new flops in chain 2, the
+four-state reset check on the patched RTL and its netlist, the robust-buffer
+read check and the ``LAST_PAIR`` rule check with the patched bench, the
+clock report at both corners, the equivalence of each routed ECO netlist
+with the patched RTL, and the pin comparison of the two revisions.
+``runs/07_release_1_1.rst`` gives the details, and ``runs/06_eco1.rst`` the
+runs that led to it.
+
+Open items
+~~~~~~~~~~
+
+* One mutant survives the testbench, on the patched RTL as on the release
+  RTL, the hold value of one read-data bit of a robust buffer wrapper, which
+  no port shows. ``make read-check`` holds the rule that makes it harmless.
+* The testbench of the change leaves out held values together with decoder
+  backpressure or robust frames, a host reset during a ``LAST_PAIR`` write,
+  an FFT pause inside a preamble followed by an FC word, and symbols shorter
+  than 11 pairs right after a frame with a value held.
+* The ECO's patch step decides which inputs changed by random simulation, so
+  sign-off's equivalence checks are what prove the ECO netlists.
+* The kit's extra DRC rules are not part of the routine sign-off runs.
+  A run with them passed on revision B's release 1.1 layout (862 rules, no
+  marker); the run on revision A's had not ended when this was written.
+* Metal density is not checked, because the block has no metal fill.
+* The static IR drop is taken with ideal TopMetal1 straps.
+* The timing models' clock-to-output arcs carry no on-chip variation, so the
+  chip applies its own derate to them.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``rxdm`` is commit 8f38897. It holds
 both revisions of the block, built from one frozen netlist, and their
@@ -9,7 +158,7 @@ both revisions, and the project's own checks passed
 (``runs/05_release.rst``). Every figure below comes from that run.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -32,12 +181,14 @@ Contents
      - ``signoff/rxdm_revb.toml``
 
 Each views folder holds the GDS, the LEF abstract, the routed netlist, the
-DEF, the SPEF, the hand-off SDC of each mode and the timing models.
+DEF, the SPEF, the hand-off SDC of each mode and the timing models. Since
+release 1.1, ``make views`` hands off a SPEF for each corner for these
+layouts too.
 :doc:`integration` describes them and the conditions they were written
 under.
 
 Figures against the targets
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +243,7 @@ Figures against the targets
      - identical, order kept
 
 Checks of the release
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff`` passed every check on both revisions, with every recorded
 figure reproduced: 29 checks on revision A and 30 on revision B, which also
@@ -104,7 +255,7 @@ comparison of the two revisions. Each of them failed on its bad input in the
 same run. ``runs/05_release.rst`` gives the details.
 
 Open items
-----------
+~~~~~~~~~~
 
 * One mutant survives the testbench, the hold value of one read-data bit of
   a robust buffer wrapper, which no port shows. ``make read-check`` holds

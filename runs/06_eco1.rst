@@ -270,5 +270,5 @@ Not checked
 -----------
 
 Gate-level simulation of the patched bench runs on both netlists is sign-off's
-``gatesim``; no other gate-level run was made. The extra DRC rules were run
-on the ECO layouts separately (``EXTRA_DRC``).
+``gatesim``; no other gate-level run was made. The extra DRC rules are reported
+with the release run (``07_release_1_1.rst``).

@@ -132,3 +132,35 @@ paths, the causes and the fixes.
      - 0
      - 707,801, 713,366
      - ``05_release.rst``
+   * - ECO 1, first patch on revision A, reuse by random values only
+     - 2c68de8
+     - routed; ``equiv`` failed on 21 registers
+     - +0.847 (flow's own)
+     - 0
+     - +0.082 (flow's own)
+     - 0
+     - 0
+     -
+     - ``06_eco1.rst``
+   * - ECO 1 with proven reuse and repair on sign-off's parasitics, both
+       revisions, with ``--record``
+     - d0aa37a
+     - ``SIGNOFF PASS`` for A (30 passed) and B (30 passed)
+     - +0.958, +0.706
+     - 0
+     - +0.099, +0.101
+     - 0
+     - 0
+     - 709,118, 714,888
+     - ``06_eco1.rst``, ``signoff.csv``
+   * - release 1.1, ``make signoff`` in a clean clone, all four layouts
+     - 159832a
+     - ``SIGNOFF PASS`` for 1.0 A and B and ECO 1 A and B, views and own
+       checks passed
+     - +0.958, +0.706
+     - 0
+     - +0.099, +0.101
+     - 0
+     - 0
+     - 709,118, 714,888
+     - ``07_release_1_1.rst``
