@@ -140,8 +140,8 @@ Open items
 * The ECO's patch step decides which inputs changed by random simulation, so
   sign-off's equivalence checks are what prove the ECO netlists.
 * The kit's extra DRC rules are not part of the routine sign-off runs.
-  A run with them passed on revision B's release 1.1 layout (862 rules, no
-  marker); the run on revision A's had not ended when this was written.
+  A run with them passed on both release 1.1 layouts (862 rules, no
+  marker).
 * Metal density is not checked, because the block has no metal fill.
 * The static IR drop is taken with ideal TopMetal1 straps.
 * The timing models' clock-to-output arcs carry no on-chip variation, so the
