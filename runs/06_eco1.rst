@@ -29,7 +29,7 @@ The 21 were the ten ``held_last_pair`` flops, ``held_valid`` and the ten
 counterexample in which five reused nets, all parts of the 16-bit register
 address decode, differed from the new ones. Each compares most of the address
 bits with 0, so the two functions differ only where several bits are set,
-which the vectors never made. The eqcheck run on the same netlist ended
+which the vectors never made. Our own equivalence run on the same netlist ended
 without an answer after 600 s, where the release netlist passes in about 150
 s. The script now proves each candidate pair with Yosys's ``sat`` before it
 reuses a net. On revision A it refuses 5 of 656 pairs (and 5 of 673 on
