@@ -4,14 +4,22 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of ``rxdm`` is commit 159832a. It is release 1.0 with
-functional ECO 1 made on the routed databases of both revisions: a write to
-``LAST_PAIR`` is accepted at any time and takes effect at the next symbol
-boundary outside a frame (:doc:`eco`, and the rule in :doc:`interface`).
+Release 1.1 of ``rxdm`` is commit 159832a. It is release 1.0 (commit
+8f38897) with one late functional change, ECO 1, made on the routed
+databases of both revisions. A write to ``LAST_PAIR`` is accepted at any
+time and takes effect at the next symbol boundary outside a frame, with
+``STATUS`` bit 10 set while a written value waits (:doc:`eco`, and the exact
+rule in :doc:`interface`). The RTL, testbench, constraints and flow of
+release 1.0 are unchanged. The change is the patch ``eco/last_pair.patch``,
+which ``make`` applies to a copy.
+
 ``make signoff`` in a fresh clone of that commit, with an empty build folder
-and an empty home directory, first rebuilt release 1.0 and signed it off with
-the same figures, then built the ECO on both databases, signed off both
-results, and passed the project's own checks on them
+and an empty home directory, first rebuilt release 1.0 and gave ``SIGNOFF
+PASS`` for ``rxdm`` and ``rxdm_revb`` with every recorded figure reproduced.
+It then built the ECO on both databases and gave ``SIGNOFF PASS`` for
+``rxdm_eco1`` and ``rxdm_revb_eco1``, including their ``[frozen]``
+comparison with release 1.0. It also built and checked the hand-off views of
+all four layouts and passed the project's own checks on them
 (``runs/07_release_1_1.rst``). Every figure below comes from that run.
 
 Contents
@@ -56,11 +64,11 @@ Figures against the targets
      - limit
      - revision A
      - revision B
-   * - setup slack at 117.5 MHz, slow corner
+   * - setup slack at 117.5 MHz, slow corner, 5% OCV, 0.26 ns uncertainty
      - at least 0
      - +0.958 ns
      - +0.706 ns
-   * - hold slack, fast corner
+   * - hold slack, fast corner, 0.05 ns uncertainty
      - at least 0
      - +0.099 ns
      - +0.101 ns
@@ -69,13 +77,18 @@ Figures against the targets
      - +3.26 ns, +0.099 ns
      - +1.21 ns, +0.101 ns
    * - size of the change against release 1.0
-     - at most 130 cells added, none moved (the plan)
+     - at most 130 cells added, none moved (the plan), with ports, pins, pin
+       order, outline and placement kept (``[frozen]``)
      - 88 added, 8 removed, 5 resized, 0 moved, 242 nets routed again
      - 112 added, 11 removed, 22 resized, 0 moved, 323 nets routed again
    * - ``die_area_um2``
      - at most 3,432,900 (A), 3,069,300 (B)
      - 3,432,845
      - 3,069,275
+   * - aspect ratio
+     - about 1.3
+     - 1.299
+     - same height
    * - utilization, core less keep-out
      - 49% (A), 55% (B)
      - 49.69%
@@ -84,6 +97,14 @@ Figures against the targets
      - at most 3%
      - 0.086%
      - 0.090%
+   * - signal layers, grid layers
+     - Metal1 to Metal5, Metal5 and TopMetal1
+     - as specified
+     - as specified
+   * - keep-out, routing and grid
+     - free for the process monitor
+     - Metal1 to TopMetal1 free
+     - Metal1 to TopMetal1 free
    * - DRC, LVS, antennas
      - clean
      - clean
@@ -93,7 +114,7 @@ Figures against the targets
      - 2,047 and 1
      - 2,047 and 1
    * - cells, synthesized from the patched RTL
-     - about 31,000
+     - about 31,000 (ceiling 62,000)
      - 30,566
      - same netlist
    * - coverage of the patched RTL, lines and branches
@@ -108,6 +129,13 @@ Figures against the targets
      - north, south, west identical, east order kept
      -
      - identical, order kept
+
+Layout
+~~~~~~
+
+The ECO adds 88 cells to revision A and resizes 5, most of them near the
+register file and the input stage, left of the middle of the layout
+(``runs/layout_a_eco1.png``, drawn by ``scripts/eco_png.py``).
 
 Checks of the release
 ~~~~~~~~~~~~~~~~~~~~~
@@ -131,21 +159,27 @@ Open items
 ~~~~~~~~~~
 
 * One mutant survives the testbench, on the patched RTL as on the release
-  RTL, the hold value of one read-data bit of a robust buffer wrapper, which
-  no port shows. ``make read-check`` holds the rule that makes it harmless.
+  RTL (29 of 30 and 20 of 20 caught, against bars of 26 and 14). It is the
+  hold value of one read-data bit of a robust buffer wrapper, which no port
+  shows. ``make read-check`` holds the rule that makes it harmless.
 * The testbench of the change leaves out held values together with decoder
   backpressure or robust frames, a host reset during a ``LAST_PAIR`` write,
   an FFT pause inside a preamble followed by an FC word, and symbols shorter
-  than 11 pairs right after a frame with a value held.
-* The ECO's patch step decides which inputs changed by random simulation, so
-  sign-off's equivalence checks are what prove the ECO netlists.
+  than 11 pairs right after a frame with a value held, whose outcome the
+  ports cannot fix (:doc:`interface`).
+* The ECO's patch step decides which register inputs changed by random
+  simulation, so sign-off's equivalence checks are what prove the ECO
+  netlists against the patched RTL. They passed.
 * The kit's extra DRC rules are not part of the routine sign-off runs.
   A run with them passed on both release 1.1 layouts (862 rules, no
   marker).
-* Metal density is not checked, because the block has no metal fill.
-* The static IR drop is taken with ideal TopMetal1 straps.
+* Metal density is not checked, because the block has no metal fill, which
+  is left to the chip.
+* The static IR drop is taken with every TopMetal1 strap as an ideal supply,
+  so the chip's grid must hold its own share of the 3% limit.
 * The timing models' clock-to-output arcs carry no on-chip variation, so the
-  chip applies its own derate to them.
+  chip applies its own derate to them (:doc:`integration`).
+* The block is flat, so no flat timing across a hierarchy is needed.
 
 Release 1.0
 -----------
@@ -156,6 +190,11 @@ hand-off views. ``make signoff`` in a fresh clone of that commit, with an
 empty build folder and an empty home directory, gave ``SIGNOFF PASS`` for
 both revisions, and the project's own checks passed
 (``runs/05_release.rst``). Every figure below comes from that run.
+
+The block has one carrier lane (``LANES = 1``), chosen at the first
+synthesis as the count nearest the estimate of 31,000 cells, so throughput
+is half of the two-lane rate, as the requirements allow
+(``runs/01_first_synthesis.rst``).
 
 Contents
 ~~~~~~~~
@@ -186,6 +225,19 @@ release 1.1, ``make views`` hands off a SPEF for each corner for these
 layouts too.
 :doc:`integration` describes them and the conditions they were written
 under.
+
+Layout
+~~~~~~
+
+.. image:: ../runs/layout_a.png
+   :alt: Revision A after routing
+
+``runs/layout_a.png`` shows revision A after routing, drawn by
+``scripts/layout_png.py`` from ``build/rxdm/final.def``. The FFT enters at
+the west end of the datapath channel in the south half, and the soft bits
+leave at its east end. The tone-map RAMs and frame control sit in the north
+half beside the process-monitor keep-out, the white square on the north
+edge, which holds no cell, wire or strap of the block.
 
 Figures against the targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -266,9 +266,126 @@ Revision B's worst setup path after the ECO is a new one, from
 address decode and the new ``STATUS`` bit 10, at +0.706 ns against +0.775 ns
 for release 1.0's worst. The repair had no setup violation to work on.
 
+Scan-shift slack of revision B
+------------------------------
+
+Revision B's worst setup slack in shift mode at the slow corner fell from
++1.989 ns to +1.215 ns with the ECO. The path is not a scan hop. Before and
+after the ECO it is the same reset path, from ``rst_core_n`` through the
+test-mode reset bypass (``_26311_``) and the core reset tree to ``RESET_B`` of
+``u_host_bridge.u_request_sync.out``. It is a recovery check on ``clk_core``
+under the 8.5 ns ``set_max_delay`` that the shift constraints put on the
+resets, because in test mode they bypass their synchronizers.
+
+The patch hung the resets of the ten new ``held_last_pair`` flops on the last
+net of that branch (``net10795``, which grew from 6 to 16 loads) and the reset
+of ``held_valid`` on ``net12543`` (8 to 9 loads). The repair then met the
+fanout limit of 8 by moving the host bridge's six flops, the request
+synchronizer among them, behind a new buffer (``fanout13439``), and it split
+``net12543`` with ``fanout13437`` and downsized ``rebuffer12552``. It also
+added ``load_slew13434`` and ``load_slew13440`` on ``net13187`` further up the
+same tree, a net that the patch did not load. The repair's log
+(``build/rxdm_revb_eco1/logs/eco.log``) reports two reset nets that it
+treats as open to crosstalk, which is the likely reason. The data arrives
+0.803 ns later, and the sharper slew at the pin lowers the recovery time by
+0.029 ns, so the slack falls by 0.774 ns.
+
+.. list-table:: Worst shift setup path of revision B, slow corner (ns)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - after the patch, before repair
+     - ECO 1
+   * - data arrival at ``RESET_B``
+     - 6.199
+     - 6.469
+     - 7.002
+   * - library recovery time
+     - 0.312
+     - 0.419
+     - 0.283
+   * - data required time
+     - 8.188
+     - 8.081
+     - 8.217
+   * - slack
+     - +1.989
+     - +1.612
+     - +1.215
+   * - driver of the flop's reset net, loads
+     - ``rebuffer10795``, 6
+     - ``rebuffer10795``, 16
+     - ``fanout13439``, 6
+
+.. list-table:: Added delay along the path after ECO 1 (ns)
+   :header-rows: 1
+
+   * - change, from ``build/rxdm_revb_eco1/repair_changes.txt``
+     - added delay
+   * - ``fanout13439`` added ahead of the host bridge's six flops
+     - 0.395
+   * - ``load_slew13434`` and ``load_slew13440`` added on ``net13187``,
+       with the changed delays of the buffers on either side
+     - 0.235
+   * - ``fanout13437`` added on ``net12543``, ``rebuffer12552`` from
+       ``sg13g2_buf_2`` to ``sg13g2_buf_1``
+     - 0.162
+   * - the other 31 cells of the path, unchanged
+     - 0.010
+
+The end of the path in sign-off's report of release 1.0
+(``build/signoff/rxdm_revb/timing/shift/slow_1p08V_125C/setup.rpt``):
+
+.. code-block:: text
+
+   Startpoint: rst_core_n (input port)
+   Endpoint: u_host_bridge.u_request_sync.out$_DFF_PP0_
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: path delay
+        6   93.0447    0.3037    0.3755    6.1695 ^ rebuffer10795/X (sg13g2_buf_2)
+                       0.3078    0.0297    6.1992 ^ u_host_bridge.u_request_sync.out$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
+                                 8.5000    8.5000   max_delay
+                                -0.3117    8.1883   library recovery time
+                                           1.9891   slack (MET)
+
+and after ECO 1 (``build/signoff/rxdm_revb_eco1/timing/shift/slow_1p08V_125C/setup.rpt``):
+
+.. code-block:: text
+
+        8   93.4573    0.3049    0.3773    6.5778 ^ rebuffer10795/X (sg13g2_buf_2)
+        6   70.8453    0.2338    0.4106    6.9884 ^ fanout13439/X (sg13g2_buf_2)
+                       0.2350    0.0139    7.0023 ^ u_host_bridge.u_request_sync.out$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
+                                 8.5000    8.5000   max_delay
+                                -0.2827    8.2173   library recovery time
+                                           1.2150   slack (MET)
+
+The figures come from sign-off's runs of this record on ``rxdm_revb`` and
+``rxdm_revb_eco1`` (``build/signoff/rxdm_revb`` and
+``build/signoff/rxdm_revb_eco1``), whose shift slacks the release run of
+commit 159832a reproduced. The middle column is from the timing reports of
+sign-off's extraction of the patched layout that the repair reads
+(``build/rxdm_revb_eco1/patch_parasitics``).
+
+The twelve flops that the ECO placed into chain 2 do not matter here. Every
+scan hop of revision B keeps at least +35.489 ns before and after the ECO
+(``u_tmap_ram1.read_pending`` to ``u_tmap_ram1.read_data[17]``), and the 15
+hops into and out of the new flops have +37.679 to +38.915 ns. Revision A's
+worst shift path is also a recovery check from ``rst_core_n``, to
+``u_frame.noise[8]`` at +3.361 ns in release 1.0 and to
+``u_tmap.read_address[7]`` at +3.265 ns after the ECO.
+
+We made no change, because the path meets its limit by 1.215 ns. A later ECO
+on this database that adds reset loads near the host bridge should keep the
+host bridge's six flops on a driver of their own, to avoid a further stage on
+this path.
+
 Not checked
 -----------
 
 Gate-level simulation of the patched bench runs on both netlists is sign-off's
 ``gatesim``; no other gate-level run was made. The extra DRC rules are reported
 with the release run (``07_release_1_1.rst``).
+
+The reason for the two buffers on ``net13187`` in revision B's shift path
+rests on the repair's log alone. No repair was run without them.
