@@ -137,7 +137,10 @@ Register map
 ------------
 
 Addresses are word addresses. Reads of unmapped addresses return 0, and
-writes to them are ignored. Both are acknowledged.
+writes to them are ignored. Both are acknowledged. Release 1.3 adds the
+``RELEASE`` register and ``STATUS`` bit 4, so that firmware can tell which
+release it runs on and learn that a length it wrote never took effect. In
+earlier releases ``0x0002`` is unmapped and reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -149,11 +152,13 @@ writes to them are ignored. Both are acknowledged.
      - reset
    * - ``0x0000``
      - ``STATUS``
-     - read, write 1 to clear bits 3:0
+     - read, write 1 to clear bits 4:0
      - 0 ``ERR_ORDER``, 1 ``ERR_NOFRAME``, 2 ``ERR_CODE``, 3 ``ERR_MISS``,
-       8 frame open (read only), 9 busy (read only): a pair, a sum or a beat is
-       still inside the block, 10 length held (read only, from release 1.1): a
-       value written to ``LAST_PAIR`` waits for a symbol boundary
+       4 ``ERR_REPLACED`` (from release 1.3): a ``LAST_PAIR`` write replaced
+       a held value, 8 frame open (read only), 9 busy (read only): a pair, a
+       sum or a beat is still inside the block, 10 length held (read only,
+       from release 1.1): a value written to ``LAST_PAIR`` waits for a symbol
+       boundary
      - 0
    * - ``0x0001``
      - ``LAST_PAIR``
@@ -162,6 +167,11 @@ writes to them are ignored. Both are acknowledged.
        release 1.1 a written value takes effect at the next symbol boundary,
        as described under `Symbol length changes`_
      - 1023
+   * - ``0x0002``
+     - ``RELEASE``
+     - read only (from release 1.3)
+     - 31:0 the release, ``0x00000013`` in release 1.3
+     - ``0x00000013``
    * - ``0x0010`` + ``i``, ``i`` = 0 to 15
      - ``SLOT``\ ``i``
      - read, write
@@ -183,7 +193,8 @@ writes to them are ignored. Both are acknowledged.
      - 15:0 ``hI``, 31:16 ``hQ``
      - none
 
-Unused bits read as 0. ``K`` above 2,048 is taken as 2,048.
+Unused bits read as 0. ``K`` above 2,048 is taken as 2,048. A write to
+``RELEASE`` is acknowledged and changes no register.
 
 Symbol length changes
 ---------------------
@@ -259,6 +270,16 @@ inside a preamble symbol. An idle input stage then still has a symbol in
 progress, so an FC word can be accepted while a value is held, and the frame
 keeps the old length.
 
+From release 1.3 a write that drops a held value sets ``ERR_REPLACED``
+(``STATUS`` bit 4). This happens for a write while a value is held, and for a
+write in the cycle in which the held value would take effect. The bit is
+sticky like bits 3:0, is cleared by writing 1 to it, and a core reset clears
+it. A write while no value is held never sets it. For example, with
+``LAST_PAIR`` at 127, a write of 40 and then a write of 50 inside one preamble
+symbol leave bit 10 and bit 4 set until the end of the symbol. Then 50 takes
+effect, bit 10 reads 0 and bit 4 stays set until software writes ``0x10`` to
+``STATUS``.
+
 How long a value waits
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -314,11 +335,19 @@ Colliding requests
        specified
    * - host write to ``LAST_PAIR`` while a value is held
      - the new value replaces the held one and waits for the same boundary,
-       bit 10 stays set
+       bit 10 stays set, and from release 1.3 ``ERR_REPLACED`` is set
    * - host write to ``LAST_PAIR`` in the cycle in which a held value takes
        effect
      - the written value takes effect in its place, the held value is
        dropped, and bit 10 reads 0
+   * - host write to ``LAST_PAIR`` in the cycle in which a held value takes
+       effect, release 1.3
+     - ``ERR_REPLACED`` is set, because the held value never takes effect
+   * - ``ERR_REPLACED`` set by a ``LAST_PAIR`` write and cleared by a write
+       of 1 to ``STATUS`` bit 4 in one cycle, release 1.3
+     - cannot occur, because both are register-port writes and the port
+       carries one access at a time. If they did meet, the bit would stay
+       set, as for bits 3:0.
    * - host write to ``LAST_PAIR`` as an FC word is accepted
      - a write performed up to the cycle of acceptance takes effect for the
        frame, a later one is held until the frame has drained; a read of

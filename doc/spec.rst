@@ -69,7 +69,9 @@ no preamble is in progress, and a write at another time gives a symbol length
 that is not specified. From release 1.1 a write is accepted at any time and
 held until the next symbol boundary outside a frame, so every symbol keeps
 the length it started with. :doc:`interface` (Symbol length changes) gives
-the exact rule, and :doc:`eco` the change.
+the exact rule, and :doc:`eco` the change. From release 1.3 a write that
+drops a held value sets the sticky error ``ERR_REPLACED``, and the read-only
+register ``RELEASE`` gives the release.
 
 Channel estimation
 ------------------
@@ -366,6 +368,10 @@ software clears by writing 1.
    * - FC word matches no slot
      - frame uses no carrier and ends with the empty beat
      - ``ERR_MISS``
+   * - ``LAST_PAIR`` written while a value is held, or in the cycle in which
+       the held value takes effect (from release 1.3)
+     - the written value is used and the held one is dropped
+     - ``ERR_REPLACED``
    * - FC word while a frame is open or draining
      - waits on ``fc_ready``
      - none
