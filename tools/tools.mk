@@ -22,3 +22,7 @@ equiv_run = python3 tools/eqcheck.py $(1) --work $(2) --hints $(3) --threads $(E
   $(if $(5),--design $(5)) \
   > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; tail -n 1 $(4)
 
+
+# synthesis of a metal-only change onto the given spare-cell types
+# $(call spare_synth_run,NETLIST,TOP,CELLS,RTL_FILES,LOG)
+spare_synth_run = gatesyn tools/spare_synth.tcl $(1) $(2) "$(3)" $(4) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
