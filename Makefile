@@ -18,14 +18,16 @@ else
   $(error REV must be A or B)
 endif
 
-# A functional ECO starts from revision REV's routed database (make ECO=eco1).
+# Each later release starts from revision REV's routed database of the one before: the
+# functional ECO (make ECO=eco1, release 1.1), the spare cells (ECO=spare, release 1.2) and the
+# metal-only ECO (ECO=metal1, release 1.3).
 ECO ?=
 BASE := $(BUILD)
-ifeq ($(ECO),eco1)
-  BUILD := $(BASE)_eco1
+ifneq ($(filter eco1 spare metal1,$(ECO)),)
+  BUILD := $(BASE)_$(ECO)
   CONFIG := signoff/$(notdir $(BUILD)).toml
 else ifneq ($(ECO),)
-  $(error ECO must be empty or eco1)
+  $(error ECO must be empty, eco1, spare or metal1)
 endif
 
 TOP := rxdm
@@ -101,12 +103,12 @@ $(eval $(call stage,final,$(BUILD)/eco.odb scripts/merge_gds.py scripts/layout_p
 include flow/views.mk
 
 # Functional ECO
-include eco/eco.mk
+include eco/eco.mk eco/spare.mk eco/metal1.mk
 
 final: views
 
 # Sign-off of both revisions, with the project's own checks
-include tools/checks.mk scripts/checks.mk tools/eco_checks.mk
+include tools/checks.mk scripts/checks.mk tools/eco_checks.mk scripts/masks.mk
 
 REFERENCE_DEF := build/rxdm$(if $(ECO),_$(ECO))/final.def
 
@@ -125,10 +127,13 @@ floorplan-check-bad:
 	  $(if $(filter B,$(REV)),--reference $(REFERENCE_DEF)) $(FLOORPLAN_BAD)/final.def > $(FLOORPLAN_BAD)/result.txt
 	grep '^MISS  routing blockage on Metal3 over the keep-out' $(FLOORPLAN_BAD)/result.txt
 
-# Release 1.0 first, then the functional ECO on its databases
+# Release 1.0 first, then the functional ECO on its databases (1.1), the spare cells (1.2) and the
+# metal-only change on them (1.3)
 signoff:
 	$(MAKE) release-signoff
 	$(MAKE) eco-signoff
+	$(MAKE) spare-signoff
+	$(MAKE) metal1-signoff
 
 release-signoff:
 	$(MAKE) REV=A views

@@ -42,14 +42,16 @@ $(ECO_SYNTH): $(ECO_SYNTH_DIR)/synth.inputs
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)
 
-# Layout: the patch on the revision's routed database, then repair
-ifneq ($(ECO),)
+# Views and stage inputs that the later releases share
 ECO_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 ECO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(ECO_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_PATCH_INPUTS = $(ECO_SYNTH) $(SYNTH_NETLIST) $(BASE)/eco.def $(BASE)/scan_chains.json scripts/eco_patch.py
 ECO_STAGE_COMMON := $(FLOW_COMMON) flow/eco_common.tcl
+
+# Layout: the patch on the revision's routed database, then repair
+ifeq ($(ECO),eco1)
+ECO_PATCH_INPUTS = $(ECO_SYNTH) $(SYNTH_NETLIST) $(BASE)/eco.def $(BASE)/scan_chains.json scripts/eco_patch.py
 
 # The revision's own flow builds its database first.
 $(BASE)/eco.odb $(BASE)/eco.def $(BASE)/scan_chains.json: FORCE

@@ -185,6 +185,35 @@ if {![llength $checked_srams]} {
     lappend failures "no SRAM found"
 }
 
+# Registers named by the caller, such as a spare flop that a change put into use, against
+# every register of their clock
+if {[info exists ::env(CLOCK_REGISTERS)] && [llength $::env(CLOCK_REGISTERS)]} {
+    set clock_arrivals [dict create]
+    dict for {register_name pin} $clock_pin_of {
+        set clock [clock_of $pin]
+        if {$clock ne ""} {
+            dict lappend clock_arrivals $clock [arrival $pin]
+        }
+    }
+    puts ""
+    puts [format "%-30s %-9s %8s %8s %8s" register clock arrival "clock min" "clock max"]
+    foreach register_name $::env(CLOCK_REGISTERS) {
+        if {![dict exists $clock_pin_of $register_name]} {
+            lappend failures "$register_name is not a register of the design"
+            continue
+        }
+        set pin [dict get $clock_pin_of $register_name]
+        set clock [clock_of $pin]
+        if {$clock eq ""} {
+            lappend failures "$register_name has no single clock"
+            continue
+        }
+        set arrivals [dict get $clock_arrivals $clock]
+        puts [format "%-30s %-9s %8.3f %8.3f %8.3f" $register_name $clock [arrival $pin] \
+                  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+}
+
 puts ""
 foreach failure $failures {
     puts "FAIL $failure"

@@ -21,6 +21,7 @@ import numpy
 
 sys.setrecursionlimit(100000)
 
+SCAN_TWINS = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1"}
 SEQUENTIAL = re.compile(r"^(sg13g2_s?dfrbpq?_\d|sg13g2_slgcp_\d|sg13g2_lgcp_\d|sg13g2_dl\w+|RM_\w+)$")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
@@ -406,6 +407,8 @@ def main():
     parser.add_argument("--chains-out", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--work", required=True, help="folder for the proof of reused nets")
+    parser.add_argument("--spares", help="spare-cell plan: the change then takes free spares and metal alone")
+    parser.add_argument("--map-out", help="where the change's cells went, for a change on spares")
     args = parser.parse_args()
 
     pins = read_lef_pins(args.lef)
@@ -471,8 +474,34 @@ def main():
             stack.extend(n for p, n in connections.items() if p != driver[1])
         return found
 
+    # On spares, where the change is spliced into the layout's own netlist, a net that the old
+    # netlist has with the same driver and the same cone, gate by gate, needs no proof.
+    same = {}
+
+    def identical(net):
+        if net in same:
+            return same[net]
+        same[net] = False
+        new_driver = new.drivers.get(net)
+        if new_driver is None or new_driver != old.drivers.get(net):
+            return False
+        if new_driver[0] == "port":
+            same[net] = True
+            return True
+        name, pin = new_driver
+        if name not in old.cells or new.cells[name][0] != old.cells[name][0] \
+                or new.cells[name][1].keys() != old.cells[name][1].keys():
+            return False
+        master, connections = new.cells[name]
+        result = SEQUENTIAL.match(master) is not None or all(
+            connections[p] == old.cells[name][1][p] and identical(connections[p]) for p in connections if p != pin)
+        same[net] = result
+        return result
+
     candidates = []
     for net in sorted(cone_nets([new_points[point] for point in changed])):
+        if args.spares and identical(net) and layout_net(net):
+            continue
         for old_net in old_by_cone.get(new_cones.of(net), []):
             if layout_net(old_net):
                 candidates.append((net, old_net))
@@ -490,7 +519,10 @@ def main():
         if net in sources:
             return sources[net]
         result = None
-        for old_net in old_by_cone.get(new_cones.of(net), []):
+        if args.spares and identical(net) and layout_net(net):
+            result = ("layout", layout_net(net))
+            reused[net] = result[1]
+        for old_net in [] if result else old_by_cone.get(new_cones.of(net), []):
             found = layout_net(old_net)
             if found and (net, old_net) in proven:
                 result = ("layout", found)
@@ -586,6 +618,37 @@ def main():
             if points:
                 position[cell] = [sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)]
 
+    # On spares, each new cell takes the nearest free spare of its type, flops first. A spare is
+    # free while every input is on a tie cell and its output on no net.
+    spare_of = {}
+    if args.spares:
+        plan = json.load(open(args.spares))
+        free = defaultdict(list)
+        for group in plan["groups"]:
+            for member in group["cells"]:
+                name = member["name"]
+                if name not in layout.cells:
+                    raise SystemExit(f"spare {name} of the plan is not in the layout")
+                master = layout.master(name)
+                inputs = [pin for pin, direction in pins[master].items() if direction == "INPUT"]
+                outputs = [pin for pin, direction in pins[master].items() if direction == "OUTPUT"]
+                tied = all(layout.net_of.get((name, pin)) and layout.driver(layout.net_of[(name, pin)])
+                           and layout.master(layout.driver(layout.net_of[(name, pin)])[0]) in TIE
+                           for pin in inputs)
+                if tied and not any(layout.net_of.get((name, pin)) for pin in outputs):
+                    free[master].append(name)
+        order = sorted(cells, key=lambda cell: (not cells[cell].get("flop"), -len(anchors[cell]), cell))
+        for cell in order:
+            master = cells[cell]["master"]
+            if cells[cell].get("flop"):
+                master = SCAN_TWINS.get(master, master)
+            if not free[master]:
+                raise SystemExit(f"no free spare {master} for {cell}")
+            best = min(free[master], key=lambda name: distance(layout.cells[name][1:], position[cell]))
+            free[master].remove(best)
+            spare_of[cell] = best
+            position[cell] = list(layout.cells[best][1:])
+
     def where(cell):
         return position[cell] if cell in cells else layout.cells[cell][1:]
 
@@ -657,7 +720,7 @@ def main():
         connections = [c for c in connections if not (c[0] == following_cell and c[1] == "SCD")]
         connections.append((name, "SCD", scan_net))
         connections.append((following_cell, "SCD", f"{args.prefix}_{name}_Q"))
-        chain["flops"].insert(index + 1, name)
+        chain["flops"].insert(index + 1, spare_of.get(name, name))
         chain["length"] += 1
         if following_cell not in cells:
             rewired.append((following_cell, "SCD", scan_net))
@@ -669,7 +732,8 @@ def main():
             disconnected[net].add((cell, pin))
     gone_cells = set()
     gone_nets = set()
-    pending = list(disconnected)
+    # A metal-only change removes nothing: gates that drive nothing stay where they are.
+    pending = [] if args.spares else list(disconnected)
     while pending:
         net = pending.pop()
         if net in gone_nets:
@@ -700,6 +764,8 @@ def main():
 
     # Database edits, with new names escaped as the database keeps them
     def cell_name(cell):
+        if cell in spare_of:
+            return spare_of[cell]
         return escaped(cell) if cell in cells else cell
 
     def net_name(net):
@@ -711,7 +777,10 @@ def main():
             out.write(f"eco_net {{{net_name(net)}}}\n")
         for cell in sorted(cells):
             x, y = position[cell]
-            out.write(f"eco_cell {{{cell_name(cell)}}} {cells[cell]['master']} {round(x)} {round(y)}\n")
+            if cell in spare_of:
+                out.write(f"eco_use_spare {{{spare_of[cell]}}}\n")
+            else:
+                out.write(f"eco_cell {{{cell_name(cell)}}} {cells[cell]['master']} {round(x)} {round(y)}\n")
         for cell, pin, net in rewired:
             if cell not in gone_cells:
                 out.write(f"eco_disconnect {{{cell_name(cell)}}} {pin}\n")
@@ -727,6 +796,13 @@ def main():
         out.write(",\n".join(json.dumps(chain) for chain in chains["chains"]))
         out.write("\n]}\n")
 
+    if args.map_out:
+        with open(args.map_out, "w") as out:
+            json.dump({"mapping": [{"logic": cell, "master": cells[cell]["master"], "spare": spare_of[cell],
+                                    "x_um": layout.cells[spare_of[cell]][1] / 1000,
+                                    "y_um": layout.cells[spare_of[cell]][2] / 1000}
+                                   for cell in sorted(spare_of)]}, out, indent=1)
+
     with open(args.report, "w") as out:
         out.write(f"# Functional patch from {args.old} to {args.new}, by scripts/eco_patch.py\n")
         out.write(f"changed_endpoints {len(changed)}\n")
@@ -737,7 +813,10 @@ def main():
         for name, pin in changed:
             out.write(f"endpoint  {name}/{pin}\n")
         for cell in sorted(cells):
-            out.write(f"added  {cell}  {cells[cell]['master']}\n")
+            if cell in spare_of:
+                out.write(f"spare  {cell}  {cells[cell]['master']}  {spare_of[cell]}\n")
+            else:
+                out.write(f"added  {cell}  {cells[cell]['master']}\n")
         for cell in sorted(gone_cells):
             out.write(f"removed  {cell}  {layout.master(cell)}\n")
     print(f"ECO patch: {len(changed)} endpoints changed, {len(new_registers)} new flops, "

@@ -1,0 +1,103 @@
+# rxdm revision B after the metal-only change on spares (release 1.3)
+include = "signoff/rxdm.limits.toml"
+design = "build/metal1/design.json"
+patience = 3
+
+# The change's timing stage has sign-off extract its patched layout (-D layout=patch).
+[vars]
+layout = "final"
+
+[files]
+synth = "build/metal1/synth/rxdm.v"
+def = "build/rxdm_revb_metal1/$layout.def"
+gds = "build/rxdm_revb_metal1/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxdm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxdm_shift.sdc"]
+
+# clk_host and clk_core crossings of the register port
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_bridge.request", "u_host_bridge.acknowledge", "u_host_bridge.engaged"]
+reason = "request, acknowledge and busy levels of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_bridge.held_write", "u_host_bridge.held_address", "u_host_bridge.held_wdata"]
+reason = "direction, address and write data are held while the request is high and captured in clk_core after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_bridge.read_data"]
+reason = "read data is loaded before the acknowledge rises and captured in clk_host after the synchronized acknowledge"
+
+# resets
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_host_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-flop synchronizers, and the host side samples the core reset through one"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_host_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and the tester changes the resets only while the clocks are stopped"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[power]
+workload = "test=workload"
+
+# The extra rules run on one core for over half an hour on this die, and a release of over
+# 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
+
+# The change takes spares of release 1.2 and changes metal and vias alone: every cell, fill
+# included, stays as it is and where it is.
+[frozen]
+start = "build/rxdm_revb_spare/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# die area of the narrower outline, 1,888.32 x 1,625.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 3069300
