@@ -108,7 +108,7 @@ include eco/eco.mk eco/spare.mk eco/metal1.mk
 final: views
 
 # Sign-off of both revisions, with the project's own checks
-include tools/checks.mk scripts/checks.mk tools/eco_checks.mk scripts/masks.mk
+include tools/checks.mk scripts/checks.mk tools/eco_checks.mk scripts/masks.mk scripts/spares.mk
 
 REFERENCE_DEF := build/rxdm$(if $(ECO),_$(ECO))/final.def
 

@@ -21,6 +21,7 @@ import numpy
 
 sys.setrecursionlimit(100000)
 
+SPLIT_BUFFER = "sg13g2_buf_1"
 SCAN_TWINS = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1"}
 SEQUENTIAL = re.compile(r"^(sg13g2_s?dfrbpq?_\d|sg13g2_slgcp_\d|sg13g2_lgcp_\d|sg13g2_dl\w+|RM_\w+)$")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
@@ -637,17 +638,85 @@ def main():
                            for pin in inputs)
                 if tied and not any(layout.net_of.get((name, pin)) for pin in outputs):
                     free[master].append(name)
+        # The change stays in the fewest groups round the centre of what it connects to, since a
+        # path that hops between groups gains a long wire with every hop.
+        def spare_master(cell):
+            master = cells[cell]["master"]
+            return SCAN_TWINS.get(master, master) if cells[cell].get("flop") else master
+
+        needed = defaultdict(int)
+        for cell in cells:
+            needed[spare_master(cell)] += 1
+        every = [xy for cell in cells for xy in anchors[cell]] or [position[cell] for cell in cells]
+        centre = (sum(p[0] for p in every) / len(every), sum(p[1] for p in every) / len(every))
+        group_of = {member["name"]: group["name"] for group in plan["groups"] for member in group["cells"]}
+        group_spares = defaultdict(list)
+        for master, names in free.items():
+            for name in names:
+                group_spares[group_of[name]].append(name)
+
+        def group_centre(group):
+            places = [layout.cells[name][1:] for name in group_spares[group]]
+            return (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+
+        chosen = defaultdict(list)
+        for group in sorted(group_spares, key=lambda group: distance(group_centre(group), centre)):
+            for name in group_spares[group]:
+                master = layout.master(name)
+                if len(chosen[master]) < needed[master]:
+                    chosen[master].append(name)
+        for master, count in needed.items():
+            if len(chosen[master]) < count:
+                raise SystemExit(f"{count} spares {master} needed, {len(chosen[master])} free")
+
         order = sorted(cells, key=lambda cell: (not cells[cell].get("flop"), -len(anchors[cell]), cell))
         for cell in order:
-            master = cells[cell]["master"]
-            if cells[cell].get("flop"):
-                master = SCAN_TWINS.get(master, master)
-            if not free[master]:
-                raise SystemExit(f"no free spare {master} for {cell}")
-            best = min(free[master], key=lambda name: distance(layout.cells[name][1:], position[cell]))
-            free[master].remove(best)
+            master = spare_master(cell)
+            best = min(chosen[master], key=lambda name: distance(layout.cells[name][1:], position[cell]))
+            chosen[master].remove(best)
             spare_of[cell] = best
             position[cell] = list(layout.cells[best][1:])
+
+        # Then each cell moves to, or swaps with, the spare of its type that shortens its wires
+        # most, until no move gains.
+        def wire(cell, place):
+            return sum(distance(place, point) for point in anchors[cell]) + \
+                sum(distance(place, position[other]) for other in links[cell])
+
+        for _ in range(50):
+            gained = False
+            for cell in order:
+                master = spare_master(cell)
+                here = position[cell]
+                others = {spare_of[other]: other for other in cells if other != cell and spare_master(other) == master}
+                used = set(spare_of.values())
+                best = (0, None)
+                for name in free[master]:
+                    place = list(layout.cells[name][1:])
+                    if name in others:
+                        other = others[name]
+                        before = wire(cell, here) + wire(other, place)
+                        position[cell], position[other] = place, here
+                        after = wire(cell, place) + wire(other, here)
+                        position[cell], position[other] = here, place
+                    elif name not in used:
+                        before = wire(cell, here)
+                        after = wire(cell, place)
+                    else:
+                        continue
+                    if after - before < best[0] - 1e-6:
+                        best = (after - before, name)
+                if best[1] is None:
+                    continue
+                name = best[1]
+                place = list(layout.cells[name][1:])
+                if name in others:
+                    other = others[name]
+                    spare_of[other], position[other] = spare_of[cell], here
+                spare_of[cell], position[cell] = name, place
+                gained = True
+            if not gained:
+                break
 
     def where(cell):
         return position[cell] if cell in cells else layout.cells[cell][1:]
@@ -658,6 +727,10 @@ def main():
         candidates = layout.buffered(net)
         usable = [n for n in candidates if not any(o == "PIN" for o, p in layout.nets[n])] or candidates
         usable = [n for n in usable if layout.leaf(n)] or usable
+        full = []
+        if args.spares and not clock:
+            roomy = [n for n in usable if fanout(n) + taken[n] < 8]
+            full, usable = (usable, usable) if not roomy else ([], roomy)
         if clock:
             leaves = []
             for n in usable:
@@ -670,11 +743,45 @@ def main():
             usable = leaves
         here = where(cell)
         best = min(usable, key=lambda n: min([distance(p, here) for p in layout.places(n)] or [0]))
+        if full:
+            return split(best, here)
         taken[best] += 1
         return best
 
+    def fanout(net):
+        return len([load for load in layout.loads(net) if load[0] != "PIN"])
+
+    # A net with no copy under the fanout limit is split by a free spare buffer beside the new
+    # load, which takes the old load nearest to it as well: the net keeps its count, the buffer
+    # drives two.
+    def split(net, here):
+        names = [name for name in free.get(SPLIT_BUFFER, []) if name not in set(spare_of.values())]
+        if not names:
+            raise SystemExit(f"no free spare {SPLIT_BUFFER} to split {net}")
+        buffer = min(names, key=lambda name: distance(layout.cells[name][1:], here))
+        place = layout.cells[buffer][1:]
+        moved = min((load for load in layout.loads(net) if load[0] != "PIN" and load[1] != "CLK"
+                     and load not in moved_loads),
+                    key=lambda load: distance(layout.cells[load[0]][1:], place))
+        moved_loads.add(moved)
+        logical = f"{args.prefix}_split_{len(splits)}"
+        output = f"{args.prefix}_split_{len(splits)}_net"
+        splits.append((logical, net, moved))
+        cells[logical] = {"master": SPLIT_BUFFER, "from": net}
+        spare_of[logical] = buffer
+        position[logical] = list(place)
+        nets.add(output)
+        connections.append((logical, "A", net))
+        connections.append((logical, "X", output))
+        rewired.append((moved[0], moved[1], net))
+        connections.append((moved[0], moved[1], output))
+        taken[output] += 2
+        return output
+
     taken = defaultdict(int)
     connections = []
+    splits = []
+    moved_loads = set()
     for cell, pin, (kind, net), role in loads:
         if kind == "layout":
             connections.append((cell, pin, choose(cell, net)))
