@@ -162,8 +162,10 @@ ci:
 	python3 scripts/check_floorplan.py --revision A --chains $(BUILD)/scan_chains.json $(BUILD)/place.def
 	$(MAKE) eco-source
 	signoff run signoff/rxdm_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1 -j $(SIGNOFF_JOBS)
+	$(MAKE) metal1-source
+	signoff run signoff/rxdm_metal1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_metal1 -j $(SIGNOFF_JOBS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(BUILD) build/equiv build/signoff build/eco1
+	rm -rf $(SYNTH_DIR) $(BUILD) build/equiv build/signoff build/eco1 build/spare build/metal1
 
 FORCE:

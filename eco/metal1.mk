@@ -40,8 +40,17 @@ ifeq ($(ECO),metal1)
 METAL_BASE := $(BASE)_spare
 
 # Release 1.2's layout is built first.
-$(METAL_BASE)/eco.odb $(METAL_BASE)/final.v $(METAL_BASE)/eco.def $(METAL_BASE)/scan_chains.json $(METAL_BASE)/spare_plan.json &: FORCE
-	$(MAKE) --no-print-directory REV=$(REV) ECO=spare eco $(METAL_BASE)/final.odb
+$(METAL_BASE)/eco.odb $(METAL_BASE)/final.v $(METAL_BASE)/eco.def $(METAL_BASE)/scan_chains.json $(METAL_BASE)/spare_plan.json \
+  $(METAL_BASE)/rxdm_slow.spef &: FORCE
+	$(MAKE) --no-print-directory REV=$(REV) ECO=spare eco $(METAL_BASE)/final.odb $(METAL_BASE)/rxdm_slow.spef
+
+# Setup slack of every net of release 1.2, on sign-off's extraction of it
+$(BUILD)/base_slack.inputs: $(METAL_BASE)/eco.odb $(METAL_BASE)/rxdm_slow.spef $(ECO_STAGE_COMMON) flow/metal_slack.tcl FORCE
+	$(call stamp,$(METAL_BASE)/eco.odb $(METAL_BASE)/rxdm_slow.spef $(ECO_STAGE_COMMON) flow/metal_slack.tcl,$(PNR_VERSION))
+
+$(BUILD)/base_slack.tsv: $(BUILD)/base_slack.inputs
+	@mkdir -p $(LOGS)
+	export ECO_BASE_DIR=$(CURDIR)/$(METAL_BASE); $(call pnr_run,flow/metal_slack.tcl,$(LOGS)/base_slack.log)
 
 # The change spliced into the layout's own netlist, then mapped onto free spares near its logic
 METAL_SPLICE_INPUTS = $(METAL_CHANGE) eco/metal1_change.json $(METAL_BASE)/final.v scripts/eco_splice.py
@@ -54,7 +63,7 @@ $(BUILD)/spliced.v: $(BUILD)/splice.inputs
 	  --prefix metal1 --out $@
 
 METAL_PATCH_INPUTS = $(BUILD)/spliced.v $(METAL_BASE)/eco.def $(METAL_BASE)/scan_chains.json $(METAL_BASE)/spare_plan.json \
-  scripts/eco_patch.py
+  $(BUILD)/base_slack.tsv scripts/eco_patch.py
 
 $(BUILD)/patch_script.inputs: $(METAL_PATCH_INPUTS) FORCE
 	$(call stamp,$(METAL_PATCH_INPUTS),)
@@ -64,7 +73,7 @@ $(BUILD)/patch.tcl: $(BUILD)/patch_script.inputs
 	mkdir -p $(BUILD)/patch_proof
 	python3 scripts/eco_patch.py --old $(METAL_BASE)/final.v --new $(BUILD)/spliced.v --def $(METAL_BASE)/eco.def \
 	  --chains $(METAL_BASE)/scan_chains.json --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --prefix $(ECO) \
-	  --spares $(METAL_BASE)/spare_plan.json --map-out $(BUILD)/spare_map.json \
+	  --spares $(METAL_BASE)/spare_plan.json --map-out $(BUILD)/spare_map.json --slack $(BUILD)/base_slack.tsv \
 	  --tcl $@ --chains-out $(BUILD)/scan_chains.json --report $(BUILD)/patch_report.txt --work $(BUILD)/patch_proof
 
 $(BUILD)/patch.inputs: $(BUILD)/patch.tcl $(METAL_BASE)/eco.odb $(ECO_STAGE_COMMON) flow/metal_patch.tcl FORCE

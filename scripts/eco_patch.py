@@ -410,9 +410,24 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the proof of reused nets")
     parser.add_argument("--spares", help="spare-cell plan: the change then takes free spares and metal alone")
     parser.add_argument("--map-out", help="where the change's cells went, for a change on spares")
+    parser.add_argument("--slack", help="setup slack of each layout net (TSV), for a change on spares")
+    parser.add_argument("--slack-margin", type=float, default=1.5,
+                        help="a net with less setup slack (ns) is neither reused nor loaded where a copy will do")
     args = parser.parse_args()
 
     pins = read_lef_pins(args.lef)
+    slack = {}
+    if args.slack:
+        with open(args.slack) as stream:
+            for line in stream:
+                name, _, value = line.rstrip("\n").partition("\t")
+                if name != "net":
+                    slack[plain(name)] = float(value)
+
+    def tight(net):
+        """A layout net whose paths have less setup slack than the margin"""
+        value = slack.get(plain(net))
+        return value is not None and value < args.slack_margin
     old = Netlist(args.old, pins)
     new = Netlist(args.new, pins)
     layout = Layout(args.layout, pins)
@@ -525,7 +540,8 @@ def main():
             reused[net] = result[1]
         for old_net in [] if result else old_by_cone.get(new_cones.of(net), []):
             found = layout_net(old_net)
-            if found and (net, old_net) in proven:
+            # On spares a tight net is built again rather than given a long wire to the spares.
+            if found and (net, old_net) in proven and not (args.spares and tight(found)):
                 result = ("layout", found)
                 reused[net] = found
                 break
@@ -731,6 +747,12 @@ def main():
         if args.spares and not clock:
             roomy = [n for n in usable if fanout(n) + taken[n] < 8]
             full, usable = (usable, usable) if not roomy else ([], roomy)
+            # A load on a net that also feeds buffers slows every branch below them, such as the
+            # reset tree's long repair chains, so nets that feed only gates and flops come first.
+            usable = [n for n in usable if not any(load[0] != "PIN" and (
+                BUFFER.match(layout.master(load[0])) or INVERTER.match(layout.master(load[0])))
+                for load in layout.loads(n))] or usable
+            usable = [n for n in usable if not tight(n)] or usable
         if clock:
             leaves = []
             for n in usable:
