@@ -265,10 +265,14 @@ At the ports this gives the following, which the testbench relies on:
   right after a frame must read bit 10 as 0 before the FFT sends the next
   symbol, or that symbol may keep the old length.
 
-The points on FC words and ``fc_ready`` assume that the FFT does not stop
-inside a preamble symbol. An idle input stage then still has a symbol in
-progress, so an FC word can be accepted while a value is held, and the frame
-keeps the old length.
+An FC word is not accepted while the FFT pauses inside a preamble symbol.
+The channel estimator holds the newest pair of that symbol, so the datapath
+stays busy and ``fc_ready`` stays low until the symbol's last pair has been
+taken, and a held value takes effect in that cycle. The FFT must therefore
+finish a preamble symbol before it waits for an FC word to be accepted. An
+FFT that holds a preamble symbol until ``fc_ready`` rises stops the block.
+In the ``collide`` run none of six FC words offered during such a pause was
+accepted before the FFT resumed.
 
 From release 1.3 a write that drops a held value sets ``ERR_REPLACED``
 (``STATUS`` bit 4). This happens for a write while a value is held, and for a
@@ -304,7 +308,7 @@ its ``collide`` run. The testbench counts the same 1,034 cycles at the ports
 between the two last pairs, in the ``collide`` run of sign-off run
 ``build/signoff/eco1_function``. An FC word is accepted only once the input
 stage is idle, so a held value always takes effect before the next FC word is
-accepted, unless the FFT paused inside a preamble symbol.
+accepted.
 
 While the decoder holds ``sb_ready`` low, the frame's last pair may wait for
 output credit, and the wait grows by that time.
