@@ -114,6 +114,7 @@ REFERENCE_DEF := build/rxdm$(if $(ECO),_$(ECO))/final.def
 
 floorplan-check:
 	python3 scripts/check_floorplan.py --revision $(REV) --chains $(BUILD)/scan_chains.json \
+	  $(if $(filter spare metal1,$(ECO)),--spares $(SPARE_PLAN)) \
 	  $(if $(filter B,$(REV)),--reference $(REFERENCE_DEF)) $(BUILD)/final.def
 
 # The same check on the final DEF with the keep-out's Metal3 blockage taken out

@@ -96,7 +96,12 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	@mkdir -p $(LOGS)
 	$(call pnr_run,flow/metal_repair.tcl,$(LOGS)/eco.log)
 
-.PHONY: patch eco metal1-equiv
+# Picture of the layout with the spare groups and the spares that the change took
+metal1-picture:
+	python3 scripts/spare_png.py $(BUILD)/final.def $(BUILD)/spares.png --plan $(METAL_BASE)/spare_plan.json \
+	  --map $(BUILD)/spare_map.json
+
+.PHONY: patch eco metal1-equiv metal1-picture
 patch: $(BUILD)/patch.odb
 eco: $(BUILD)/eco.odb
 
@@ -122,7 +127,8 @@ metal1-signoff:
 	signoff run signoff/rxdm_metal1.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/rxdm_revb_metal1.toml -j $(SIGNOFF_JOBS)
 	CLOCK_REGISTERS="$(call METAL_USED_FLOPS,build/rxdm_metal1)" $(MAKE) REV=A ECO=metal1 $(METAL_CHECK_VARS) \
-	  floorplan-check spare-check scan-shift xcheck clock-report pins read-check metal1-equiv eco-rule-check mask-diff-bad
+	  floorplan-check spare-check scan-shift xcheck clock-report pins read-check metal1-equiv eco-rule-check mask-diff-bad \
+	  metal1-picture
 	CLOCK_REGISTERS="$(call METAL_USED_FLOPS,build/rxdm_revb_metal1)" $(MAKE) REV=B ECO=metal1 $(METAL_CHECK_VARS) \
 	  floorplan-check spare-check scan-shift clock-report metal1-equiv mask-diff-bad
 

@@ -252,6 +252,7 @@ def main():
     parser.add_argument("--reference", help="placed DEF of revision A, needed for revision B")
     parser.add_argument("--config", default=os.path.join(ROOT, "flow", "config.tcl"))
     parser.add_argument("--chains", help="scan chain order written by the flow")
+    parser.add_argument("--spares", help="spare-cell plan: its unused flops stay off the chains")
     args = parser.parse_args()
 
     report = Report()
@@ -554,6 +555,16 @@ def check_chains(layout, settings, args, report):
         lengths.append(len(chain))
     enabled = {inst for inst, pin, parity in follow(layout["pins"]["scan_en"]["net"], set())
                if pin == "SCE" and parity == 0} if "scan_en" in layout["pins"] else set()
+    if args.spares:
+        if not os.path.exists(args.spares):
+            raise CannotRun(f"missing spare plan {args.spares}")
+        plan = json.load(open(args.spares))
+        spare_flops = {cell["name"] for group in plan["groups"] for cell in group["cells"]
+                       if cell["name"] in flops}
+        idle = spare_flops - chained
+        report.check(not (idle & enabled), f"{len(idle)} unused spare flops, off the chains and the scan enable "
+                     f"({len(idle & enabled)} enabled)")
+        flops = flops - idle
     report.check(flops <= enabled, f"every scan flop enabled from scan_en ({len(flops - enabled)} not)")
     missing = sorted(flops - chained)
     report.check(not missing, f"every scan flop in a chain ({len(missing)} not{': ' + missing[0] if missing else ''})")
