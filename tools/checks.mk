@@ -38,9 +38,10 @@ own-checks: scan-shift xcheck clock-report pins read-check scan-shift-bad xcheck
 # check fails there, and on the fault that was put in.
 
 # Scan shift through every chain of the final netlist
+# Unused spare flops are on no chain (SCAN_SPARES names their plan).
 scan-shift:
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) --chains $(SCAN_ORDER) --top $(TOP) --models $(MODELS) \
-	  --simulator '$(SCAN_SIM)' --work $(CHECKS)/scan_shift
+	  --simulator '$(SCAN_SIM)' --work $(CHECKS)/scan_shift $(if $(SCAN_SPARES),--spares $(SCAN_SPARES))
 
 scan-shift-bad:
 	@mkdir -p $(CHECKS)/scan_shift_bad
