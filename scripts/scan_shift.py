@@ -134,6 +134,7 @@ def main():
     parser.add_argument("--top", default="rxdm")
     parser.add_argument("--compared", type=int, default=200, help="bits compared at each scan output")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", help="spare-cell plan, whose unused flops are on no chain")
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
@@ -147,7 +148,14 @@ def main():
     if len(listed) != len(set(listed)):
         fail("a flop appears twice in the chain order file")
     missing = sorted(set(listed) - scan_flops)
-    unlisted = sorted(scan_flops - set(listed))
+    spares = set()
+    if args.spares:
+        try:
+            plan = json.load(open(args.spares))
+        except (OSError, ValueError) as error:
+            fail(f"cannot read the spare plan {args.spares}: {error}")
+        spares = {cell["name"] for group in plan["groups"] for cell in group["cells"]}
+    unlisted = sorted(scan_flops - set(listed) - spares)
     if missing:
         fail(f"{len(missing)} chain flops are not scan flops of the netlist, such as {missing[0]}")
     if unlisted:

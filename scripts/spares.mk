@@ -7,6 +7,7 @@ SPARE_DEF ?= $(BUILD)/final.def
 SPARE_PLAN ?= $(SPARE_PLAN_DIR)/spare_plan.json
 SPARE_CHAINS ?= $(BUILD)/scan_chains.json
 SPARE_MAP ?= $(if $(filter metal1,$(ECO)),$(BUILD)/spare_map.json)
+SCAN_SPARES ?= $(if $(filter spare metal1,$(ECO)),$(SPARE_PLAN))
 SPARE_CHECK = python3 scripts/check_spares.py --plan $(SPARE_PLAN) --chains $(SPARE_CHAINS) $(if $(SPARE_MAP),--map $(SPARE_MAP))
 
 .PHONY: spare-check spare-check-bad
