@@ -334,11 +334,25 @@ def run_checks(layout, reference, settings, sizes, args, report):
         keepout_core = max(0.0, min(keepout[2], core[2]) - max(keepout[0], core[0])) * \
             max(0.0, min(keepout[3], core[3]) - max(keepout[1], core[1]))
     free = (core[2] - core[0]) * (core[3] - core[1]) - keepout_core
-    utilization = (cell_area + macro_area) / free
+    # Spares are held against the target apart from the logic they stand by for.
+    spare_area = 0.0
+    if args.spares:
+        if not os.path.exists(args.spares):
+            raise CannotRun(f"missing spare plan {args.spares}")
+        plan = json.load(open(args.spares))
+        for group in plan["groups"]:
+            for cell in group["cells"] + group["ties"]:
+                if cell["name"] not in components:
+                    raise CannotRun(f"spare {cell['name']} of the plan is not in the DEF")
+                w, h, kind, subkind = sizes[components[cell["name"]]["master"]]
+                spare_area += w * h
+        print(f"utilization with spares {100 * (cell_area + macro_area) / free:.2f}% "
+              f"(spares {spare_area:.1f} um2)")
+    utilization = (cell_area - spare_area + macro_area) / free
     target = settings["utilization"][args.revision]
     report.check(abs(utilization - target) <= 0.01,
-                 f"utilization {100 * utilization:.2f}% against {100 * target:.0f}% "
-                 f"(cells {cell_area:.0f}, macros {macro_area:.0f}, free {free:.0f} um2)")
+                 f"utilization {100 * utilization:.2f}%{' without spares' if args.spares else ''} against "
+                 f"{100 * target:.0f}% (cells {cell_area - spare_area:.0f}, macros {macro_area:.0f}, free {free:.0f} um2)")
 
     # Revision B's east edge, from revision A's free area
     if args.revision == "A":
