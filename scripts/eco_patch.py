@@ -927,7 +927,8 @@ def main():
 
     if args.map_out:
         with open(args.map_out, "w") as out:
-            json.dump({"mapping": [{"logic": cell, "master": cells[cell]["master"], "spare": spare_of[cell],
+            json.dump({"mapping": [{"logic": cell, "master": layout.master(spare_of[cell]),
+                                    "logic_master": cells[cell]["master"], "spare": spare_of[cell],
                                     "x_um": layout.cells[spare_of[cell]][1] / 1000,
                                     "y_um": layout.cells[spare_of[cell]][2] / 1000}
                                    for cell in sorted(spare_of)]}, out, indent=1)
