@@ -22,6 +22,9 @@ import numpy
 sys.setrecursionlimit(100000)
 
 SPLIT_BUFFER = "sg13g2_buf_1"
+DRIVE_BUFFER = "sg13g2_buf_4"
+DRIVE_REACH = 100.0
+DRIVE_NEAR = 40.0
 SCAN_TWINS = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1"}
 SEQUENTIAL = re.compile(r"^(sg13g2_s?dfrbpq?_\d|sg13g2_slgcp_\d|sg13g2_lgcp_\d|sg13g2_dl\w+|RM_\w+)$")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
@@ -638,6 +641,7 @@ def main():
     # On spares, each new cell takes the nearest free spare of its type, flops first. A spare is
     # free while every input is on a tie cell and its output on no net.
     spare_of = {}
+    drives = []
     if args.spares:
         plan = json.load(open(args.spares))
         free = defaultdict(list)
@@ -733,6 +737,34 @@ def main():
                 gained = True
             if not gained:
                 break
+
+        # A spare gate is weak, so a new net that runs far from it is driven through a spare
+        # buffer next to the gate, where one is free.
+        used = set(spare_of.values())
+        for index, (cell, pin, (kind, net), role) in enumerate(list(loads)):
+            if role != "output" or kind != "new" or cell not in spare_of or cells[cell].get("flop"):
+                continue
+            sinks = [position[c] if c in cells else layout.cells[c][1:]
+                     for c, p, (k, n), r in loads if r == "input" and k == "new" and n == net]
+            here = position[cell]
+            if not sinks or max(distance(here, sink) for sink in sinks) <= DRIVE_REACH * 1000:
+                continue
+            names = [name for name in free.get(DRIVE_BUFFER, []) if name not in used
+                     and distance(layout.cells[name][1:], here) <= DRIVE_NEAR * 1000]
+            if not names:
+                continue
+            buffer = min(names, key=lambda name: distance(layout.cells[name][1:], here))
+            used.add(buffer)
+            logical = f"{args.prefix}_drive_{len(drives)}"
+            inner = f"{args.prefix}_drive_{len(drives)}_net"
+            drives.append(logical)
+            cells[logical] = {"master": DRIVE_BUFFER, "from": net}
+            spare_of[logical] = buffer
+            position[logical] = list(layout.cells[buffer][1:])
+            nets.add(inner)
+            loads[index] = (cell, pin, ("new", inner), "output")
+            loads.append((logical, "A", ("new", inner), "input"))
+            loads.append((logical, "X", ("new", net), "output"))
 
     def where(cell):
         return position[cell] if cell in cells else layout.cells[cell][1:]
