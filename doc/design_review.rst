@@ -319,3 +319,109 @@ hazards, in the logic and in the layout script.
      - sign-off's ``equiv`` and ``rtl`` checks on both ECO layouts; the
        first patch of revision A failed ``equiv`` on 21 registers
        (``runs/06_eco1.rst``)
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The spares of release 1.2 and the metal-only change of release 1.3
+(:doc:`eco`) were reviewed for their own hazards in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spare input left open, or tied to a net of the design, floats or
+       loads the design, and a later change cannot free it without
+       touching other logic.
+     - serious
+     - Every spare input is on a tie cell of its own group, at most 8 pins
+       to a tie. Outputs stay open.
+     - ``make spare-check`` on both 1.2 layouts; ``make spare-check-bad``,
+       where a spare input moved onto ``test_mode`` fails the check
+   * - S2
+     - A spare placed in the process-monitor keep-out or in an SRAM's halo.
+     - serious
+     - Group sites need three free rows, clear of the row ends that the
+       halos and the keep-out cut.
+     - ``make spare-check`` and ``make floorplan-check``; a spare moved into
+       the keep-out fails ``make spare-check-bad``
+   * - S3
+     - An unused spare flop with a live clock or reset, or on a scan chain,
+       toggles, draws power and lengthens a chain.
+     - serious
+     - Its clock is tied low, its reset high, its data and scan pins low,
+       and it is on no chain.
+     - ``make spare-check``; scan shift through every chain of the 1.2
+       layouts
+   * - S4
+     - A flop too far from any spare, so a fix near it needs long wires
+       and misses timing.
+     - minor
+     - A checkerboard lattice of 180 um, and a group of its own for any flop
+       that no group reaches within 200 um.
+     - ``make spare-check`` (farthest flop 187.3 um on A, 198.3 um on B)
+   * - S5
+     - The spare insertion moves or resizes a cell of release 1.1, or
+       reroutes its nets.
+     - serious
+     - Every cell of 1.1 is locked while the spares are legalized, and only
+       the tie nets are routed.
+     - sign-off's ``[frozen]`` placement and the goals (cells removed,
+       resized and moved at most 0, cells added exactly the plan's count)
+   * - S6
+     - The metal-only change touches a base layer: a cell or fill added,
+       removed or moved, or an antenna diode put in.
+     - serious
+     - The patch stage has no command that adds or removes a cell and fails
+       if any cell or fill differs afterwards. Antennas are left to the
+       router's layer changes.
+     - sign-off's ``[frozen]`` with ``base_layers``; ``make mask-diff``
+       (only metal and via masks) and ``make mask-diff-bad``
+   * - S7
+     - The change needs more gates of one type than the nearest groups hold,
+       spreads over groups hundreds of microns apart and misses setup.
+     - serious
+     - The change is kept in the fewest groups round its logic and its wires
+       shortened by moves and swaps. Nets of release 1.2 with under 1.5 ns
+       of slack are not reused, and each new net over 100 um is driven by
+       the spare ``buf_4`` beside its gate. The timing stage stops on any
+       miss.
+     - The first mapping missed setup by 0.041 ns (A) and 0.794 ns (B), and
+       two later ones missed on B (``runs/09_metal1.rst``). Sign-off's setup
+       on both 1.3 layouts after the fix.
+   * - S8
+     - A net that the change taps is already at the fanout limit of 8.
+     - minor
+     - A spare buffer takes the new load and the nearest old one.
+     - sign-off's fanout check; one net split on revision A
+   * - S9
+     - The used spare flop is clocked from an unbalanced branch or left off
+       the scan chains.
+     - serious
+     - It takes a leaf of the existing tree with room and joins the nearest
+       clk_core chain in metal.
+     - ``make clock-report`` with the flop named; scan shift through every
+       chain of the 1.3 layouts; ``make spare-check`` (used flop on its
+       chain, clocked from the tree)
+   * - S10
+     - The change, written by hand on the old netlist, differs from the
+       1.3 RTL.
+     - serious
+     - The spliced netlist and the routed one are both checked against the
+       1.3 RTL.
+     - equivalence check of the spliced netlist before layout; sign-off's
+       ``equiv`` and ``rtl`` and ``make metal1-equiv`` on both 1.3 layouts
+   * - S11
+     - An FC word offered while the FFT pauses inside a preamble: the
+       interface document let it be accepted with the old length, while the
+       block holds ``fc_ready`` low until the symbol ends.
+     - minor
+     - The document now states the block's behaviour and that the FFT must
+       finish a preamble symbol before it waits for ``fc_ready``.
+     - ``collide`` (six words offered in a pause, none accepted)

@@ -593,6 +593,12 @@ every north, south and west pin keep revision A's coordinates, since all lie
 west of revision B's east edge less 40 um (the easternmost macro ends at
 x 1,580). East pins keep their order and layer and move with the edge.
 
+From release 1.2 both revisions carry spare cells for fixes in metal alone:
+groups of thirteen gates and a scan flop with their own tie cells, on a
+180 um checkerboard over the rows, so that every flop has a group within
+200 um (:doc:`eco`, Spare cells). They take about 1% of the standard-cell
+area and leave the utilization targets above to the logic.
+
 Power grid
 ----------
 

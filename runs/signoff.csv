@@ -59,3 +59,33 @@ rxdm_revb_eco1,setup_slack_ns,0.706208
 rxdm_revb_eco1,synth_cells,30566
 rxdm_revb_eco1,timed_endpoints,28104
 rxdm_revb_eco1,wire_length_um,2.28448e+06
+rxdm_revb_spare,bench_fc_to_payload_cycles,1
+rxdm_revb_spare,bench_symbol_lane_cycles,2047
+rxdm_revb_spare,cell_area_um2,722699
+rxdm_revb_spare,core_area_um2,2.99414e+06
+rxdm_revb_spare,die_area_um2,3.06928e+06
+rxdm_revb_spare,excepted_endpoints,2406
+rxdm_revb_spare,exceptions,16
+rxdm_revb_spare,hold_slack_ns,0.100925
+rxdm_revb_spare,max_delays_ns,8.5
+rxdm_revb_spare,period_ns,8.51
+rxdm_revb_spare,power_mw,29.7762
+rxdm_revb_spare,setup_slack_ns,0.696745
+rxdm_revb_spare,synth_cells,30566
+rxdm_revb_spare,timed_endpoints,28104
+rxdm_revb_spare,wire_length_um,2.29137e+06
+rxdm_spare,bench_fc_to_payload_cycles,1
+rxdm_spare,bench_symbol_lane_cycles,2047
+rxdm_spare,cell_area_um2,717822
+rxdm_spare,core_area_um2,3.35263e+06
+rxdm_spare,die_area_um2,3.43284e+06
+rxdm_spare,excepted_endpoints,2406
+rxdm_spare,exceptions,16
+rxdm_spare,hold_slack_ns,0.099255
+rxdm_spare,max_delays_ns,8.5
+rxdm_spare,period_ns,8.51
+rxdm_spare,power_mw,29.6634
+rxdm_spare,setup_slack_ns,0.957548
+rxdm_spare,synth_cells,30566
+rxdm_spare,timed_endpoints,28104
+rxdm_spare,wire_length_um,2.33296e+06
