@@ -796,6 +796,12 @@ def main():
                 raise SystemExit(f"no clock leaf with room for {cell}")
             usable = leaves
         here = where(cell)
+        if args.spares and clock:
+            # A spare flop may stand far from the nearest sink of a leaf, so the leaf whose buffer is
+            # nearest keeps the clock wire, and the slew on the leaf's other flops, short.
+            best = min(usable, key=lambda n: (distance(layout.location(n), here), len(layout.loads(n))))
+            taken[best] += 1
+            return best
         best = min(usable, key=lambda n: min([distance(p, here) for p in layout.places(n)] or [0]))
         if full:
             return split(best, here)
@@ -846,6 +852,14 @@ def main():
                 clock_net = layout.net_of[(clock_cell, root[1])]
             else:
                 clock_net = layout.port_net[net]
+            if args.spares:
+                # A spare flop stands where its group is, so it takes any leaf of the whole tree
+                # above the net that synthesis named, not only that net.
+                while True:
+                    driver = layout.driver(clock_net)
+                    if driver is None or driver[0] == "PIN" or not BUFFER.match(layout.master(driver[0])):
+                        break
+                    clock_net = layout.net_of[(driver[0], "A")]
             connections.append((cell, pin, choose(cell, clock_net, clock=True)))
         else:
             connections.append((cell, pin, net))
