@@ -1,6 +1,110 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds the ``RELEASE`` register at address 0x0002 (reads
+0x00000013) and ``STATUS`` bit 4, ``ERR_REPLACED``, set when a
+``LAST_PAIR`` write replaces a value that is still held (:doc:`interface`).
+It is made in metal alone on the spare cells of release 1.2
+(:doc:`eco`, Metal-only change): its base layers are those of release 1.2,
+and its hand-off adds the list of changed masks.
+
+Both layouts gave ``SIGNOFF PASS`` in the working build, with ``[frozen]``
+against release 1.2 keeping ports, pins, pin order, outline, placement and
+base layers, and equivalence against the synthesized 1.3 RTL. The project's
+own checks passed on them (``runs/09_metal1.rst``). A clean-build release run
+of 1.3 has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup slack, slow corner
+     - +0.945 ns (1.2: +0.958)
+     - +0.329 ns (1.2: +0.697)
+   * - hold slack, fast corner
+     - +0.100 ns
+     - +0.101 ns
+   * - scan shift setup, slow corner
+     - +3.264 ns
+     - +1.203 ns
+   * - spares used: gates, ``buf_4``, ``buf_1``, flop
+     - 44: 34, 8, 1, 1, from 8 groups
+     - 31: 25, 5, 0, 1, from 5 groups
+   * - cells added, removed, resized, moved, fill included
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - changed masks
+     - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+   * - static IR drop
+     - 0.079%
+     - 0.090%
+   * - power, workload
+     - 29.67 mW
+     - 29.79 mW
+
+The hand-off of each revision is its views folder (``build/rxdm_metal1/views``
+and ``build/rxdm_revb_metal1/views``): GDS, LEF abstract, routed netlist,
+DEF, SPEF of the slow, typical and fast corners, SDC of each mode, the timing
+models, and ``rxdm_changed_masks.txt``, the list of changed masks from
+``make mask-diff``. Since the base layers are those of release 1.2, the chip
+can take 1.3 as a metal revision of a 1.2 tape-out.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with 39 groups of spare cells on revision A and
+35 on revision B, put into the free sites of 1.1's routed layouts, so that a
+later fix can be made in metal alone (:doc:`eco`, Spare cells). No cell of
+1.1 moved, changed size or went away, and only the spares' tie nets were
+routed. Its RTL is release 1.1's, and its testbench adds the runs of
+``eco/bench_gaps.patch`` for the cases that 1.1's bench left out.
+
+Both layouts gave ``SIGNOFF PASS`` in the working build, with ``[frozen]``
+against release 1.1 (ports, pins, pin order, outline and placement) and the
+spare count as a goal, and the project's own checks passed on them
+(``runs/08_spares.rst``). A clean-build release run of 1.2 has not been made
+yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup slack, slow corner
+     - +0.958 ns (1.1: +0.958)
+     - +0.697 ns (1.1: +0.706)
+   * - hold slack, fast corner
+     - +0.099 ns
+     - +0.101 ns
+   * - scan shift setup, slow corner
+     - +3.26 ns
+     - +1.21 ns
+   * - static IR drop
+     - 0.079% (1.1: 0.086%)
+     - 0.090% (1.1: 0.090%)
+   * - power, workload
+     - 29.66 mW (1.1: 29.66)
+     - 29.78 mW (1.1: 29.77)
+   * - spares: groups, cells, area
+     - 39, 741, 8,703.7 um2 (1.23% of the standard-cell area)
+     - 35, 665, 7,811.0 um2 (1.09%)
+   * - utilization of the floorplan check, without and with spares
+     - 49.69%, 49.96%
+     - 55.98%, 56.24%
+   * - sign-off's utilization, without and with spares
+     - 48.60%, 48.86%
+     - 54.62%, 54.88%
+   * - farthest flop from a spare group
+     - 187.3 um
+     - 198.3 um
+
 Release 1.1
 -----------
 

@@ -9,6 +9,14 @@ capacity, and DRC is the router's count after detailed routing. Area is the
 standard-cell area without filler. The records next to this file give the
 paths, the causes and the fixes.
 
+Besides the records, this folder holds generated files: the layout pictures
+(``layout_a.png`` by ``scripts/layout_png.py``, ``layout_a_eco1.png`` by
+``scripts/eco_png.py``, ``layout_a_metal1.png`` by ``scripts/spare_png.py``,
+and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3's change onto spares
+(``spare_map_a.json`` and ``spare_map_b.json``, written by
+``scripts/eco_patch.py`` as ``spare_map.json`` in each revision's build), and
+``signoff.csv``, which ``signoff run --record`` writes.
+
 .. list-table::
    :header-rows: 1
 
@@ -164,3 +172,56 @@ paths, the causes and the fixes.
      - 0
      - 709,118, 714,888
      - ``07_release_1_1.rst``
+   * - release 1.2, spares in both layouts of 1.1, with ``--record``
+     - 5bd8bcb (layouts), working build
+     - ``SIGNOFF PASS`` for A and B (30 passed each), own checks passed
+     - +0.958, +0.697
+     - 0
+     - +0.099, +0.101
+     - 0
+     - 0
+     - 717,822, 722,699 with spares
+     - ``08_spares.rst``, ``signoff.csv``
+   * - release 1.3, spares nearest each cell's own place
+     - working tree after 5bd8bcb
+     - routed; timing stage stopped
+     - -0.041, -0.794 (flow's timing on sign-off's extraction)
+     -
+     - +0.084, +0.080
+     - 0
+     - 0
+     - unchanged
+     - ``09_metal1.rst``
+   * - release 1.3, fewest groups, moves and swaps, fanout split; then
+       slack-aware reuse
+     - 0b64cac, 485bce5
+     - routed; B stopped in the timing stage
+     - +0.542, -0.006; +0.791, -0.847 (flow's timing)
+     -
+     - +0.084, +0.080
+     - 0
+     - 0
+     - unchanged
+     - ``09_metal1.rst``
+   * - release 1.3, spare buffers on long new nets; B failed sign-off's
+       clock slew (152 ps at typical on the spare flop's leaf)
+     - 61b5175
+     - routed; ``SIGNOFF FAIL`` for B on ``clocks`` alone
+     - +0.780, +0.351 (B by sign-off)
+     - 0
+     - +0.085, +0.101
+     - 0
+     - 0
+     - unchanged
+     - ``09_metal1.rst``
+   * - release 1.3, spare flop on the nearest leaf of the whole tree, with
+       ``--record``
+     - 1a43a67
+     - ``SIGNOFF PASS`` for A and B (30 passed each), own checks passed
+     - +0.945 ns, +0.329 ns
+     - 0
+     - +0.100 ns, +0.101 ns
+     - 0
+     - 0
+     - unchanged
+     - ``09_metal1.rst``, ``signoff.csv``

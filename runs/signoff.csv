@@ -29,6 +29,21 @@ rxdm_eco1,setup_slack_ns,0.957549
 rxdm_eco1,synth_cells,30566
 rxdm_eco1,timed_endpoints,28104
 rxdm_eco1,wire_length_um,2.32619e+06
+rxdm_metal1,bench_fc_to_payload_cycles,1
+rxdm_metal1,bench_symbol_lane_cycles,2047
+rxdm_metal1,cell_area_um2,717822
+rxdm_metal1,core_area_um2,3.35263e+06
+rxdm_metal1,die_area_um2,3.43284e+06
+rxdm_metal1,excepted_endpoints,2408
+rxdm_metal1,exceptions,16
+rxdm_metal1,hold_slack_ns,0.09983
+rxdm_metal1,max_delays_ns,8.5
+rxdm_metal1,period_ns,8.51
+rxdm_metal1,power_mw,29.6747
+rxdm_metal1,setup_slack_ns,0.944823
+rxdm_metal1,synth_cells,30671
+rxdm_metal1,timed_endpoints,28110
+rxdm_metal1,wire_length_um,2.34453e+06
 rxdm_revb,bench_fc_to_payload_cycles,1
 rxdm_revb,bench_symbol_lane_cycles,2047
 rxdm_revb,cell_area_um2,713366
@@ -59,6 +74,21 @@ rxdm_revb_eco1,setup_slack_ns,0.706208
 rxdm_revb_eco1,synth_cells,30566
 rxdm_revb_eco1,timed_endpoints,28104
 rxdm_revb_eco1,wire_length_um,2.28448e+06
+rxdm_revb_metal1,bench_fc_to_payload_cycles,1
+rxdm_revb_metal1,bench_symbol_lane_cycles,2047
+rxdm_revb_metal1,cell_area_um2,722699
+rxdm_revb_metal1,core_area_um2,2.99414e+06
+rxdm_revb_metal1,die_area_um2,3.06928e+06
+rxdm_revb_metal1,excepted_endpoints,2408
+rxdm_revb_metal1,exceptions,16
+rxdm_revb_metal1,hold_slack_ns,0.100821
+rxdm_revb_metal1,max_delays_ns,8.5
+rxdm_revb_metal1,period_ns,8.51
+rxdm_revb_metal1,power_mw,29.786
+rxdm_revb_metal1,setup_slack_ns,0.328964
+rxdm_revb_metal1,synth_cells,30671
+rxdm_revb_metal1,timed_endpoints,28110
+rxdm_revb_metal1,wire_length_um,2.29949e+06
 rxdm_revb_spare,bench_fc_to_payload_cycles,1
 rxdm_revb_spare,bench_symbol_lane_cycles,2047
 rxdm_revb_spare,cell_area_um2,722699
