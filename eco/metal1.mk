@@ -86,7 +86,8 @@ $(BUILD)/patch.odb: $(BUILD)/patch.inputs
 # Sign-off's own extraction of the patched layout, which the timing stage reads
 METAL_SIGNOFF_SPEF := $(BUILD)/patch_parasitics/parasitics/slow_1p08V_125C.spef
 
-$(METAL_SIGNOFF_SPEF): $(BUILD)/patch.odb
+# Sign-off reads the 1.3 design description and synthesis even for its extraction.
+$(METAL_SIGNOFF_SPEF): $(BUILD)/patch.odb | $(METAL_DESIGN) $(METAL_SYNTH)
 	signoff run $(CONFIG) -D layout=patch --only parasitics --out $(BUILD)/patch_parasitics -j $(SIGNOFF_JOBS)
 
 $(BUILD)/eco.inputs: $(BUILD)/patch.odb $(METAL_SIGNOFF_SPEF) $(ECO_STAGE_COMMON) flow/metal_repair.tcl FORCE
@@ -116,7 +117,8 @@ endif
 METAL_CHECK_VARS = RTL="$(METAL_RTL)" XCHECK_NETLIST=$(METAL_SYNTH) BENCH_FILES=$(METAL_DIR)/src/tb/rxdm_tb.sv \
   PINS_A=build/rxdm_metal1/final.def PINS_B=build/rxdm_revb_metal1/final.def \
   RULE_DESIGN=$(METAL_DESIGN) RULE_RTL="$(METAL_RTL)" RULE_SRC=$(METAL_DIR)/src RULE_CHECKS=build/checks/metal1
-METAL_USED_FLOPS = $(shell python3 -c 'import json, re; print(" ".join(m["spare"] for m in json.load(open("$(1)/spare_map.json"))["mapping"] if re.match("sg13g2_s?dfrbpq?_", m["master"])))')
+# The spare flops that the change took, read when the recipe line runs, after the layout is built
+METAL_USED_FLOPS = $$(python3 -c 'import json, re, sys; print(" ".join(m["spare"] for m in json.load(open(sys.argv[1]))["mapping"] if re.match("sg13g2_s?dfrbpq?_", m["master"])))' $(1)/spare_map.json)
 
 .PHONY: metal1-signoff metal1-masks
 metal1-signoff:

@@ -40,7 +40,8 @@ $(BUILD)/spare_cells.tcl: $(BUILD)/spare_plan.inputs
 $(BUILD)/eco.inputs: $(BUILD)/spare_cells.tcl $(SPARE_BASE)/eco.odb $(ECO_STAGE_COMMON) flow/spare.tcl FORCE
 	$(call stamp,$(BUILD)/spare_cells.tcl $(SPARE_BASE)/eco.odb $(ECO_STAGE_COMMON) flow/spare.tcl,$(PNR_VERSION))
 
-$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+# Sign-off reads the release's design description even for its extraction of the views.
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs | $(SPARE_DESIGN)
 	@mkdir -p $(LOGS)
 	export ECO_BASE_DIR=$(CURDIR)/$(SPARE_BASE); $(call pnr_run,flow/spare.tcl,$(LOGS)/spare.log)
 
