@@ -292,8 +292,9 @@ The layout step
 ``flow/spare.tcl`` removes the fill, creates the spares at their group's
 site, legalizes them with every other cell locked, sets them
 ``dont_touch`` so that no later repair takes them, routes the tie nets and
-fills again. On revision A one spare flop was moved 47.5 um by the
-legalizer, and the router finished with no violation on both revisions.
+fills again. The legalizer moved one spare flop on each revision about
+50 um (47.5 um on A, 50.7 um on B), and the router finished with no
+violation on both revisions.
 Sign-off's ``[frozen]`` table compares each layout with release 1.1: ports,
 pins, pin order, outline and placement kept, and the goals ask for exactly
 the planned spare count and nothing removed, resized or moved.

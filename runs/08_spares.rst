@@ -13,8 +13,8 @@ The layout step
 ---------------
 
 Both plans came out as sized, and the stage needed one run per revision.
-The legalizer moved one spare flop of revision A 47.5 um to the nearest free
-place. The router's first pass on revision A found 196 violations, 163 of
+The legalizer moved one spare flop of each revision to the nearest free
+place, 47.5 um on A and 50.7 um on B. The router's first pass on revision A found 196 violations, 163 of
 them shorts, most on Metal2 where the new cells' pins sat under existing
 wires, and it ended with none.
 
