@@ -17,8 +17,20 @@ ECO=eco1 views`` and ``make REV=B ECO=eco1 views``, which write them into
 ``build/rxdm_eco1/views`` and ``build/rxdm_revb_eco1/views`` and then run the
 view check described below. ``make REV=A views`` and ``make REV=B views``
 write release 1.0's into ``build/rxdm/views`` and ``build/rxdm_revb/views``.
-Both releases have the same ports, pins, outlines, supply and keep-out, so
-the figures of this page hold for both unless a table names a release.
+Releases 1.2 and 1.3 write theirs with ``ECO=spare`` into
+``build/rxdm_spare/views`` and ``build/rxdm_revb_spare/views``, and with
+``ECO=metal1`` into ``build/rxdm_metal1/views`` and
+``build/rxdm_revb_metal1/views``. All releases have the same ports, pins,
+outlines, supply and keep-out, so the figures of this page hold for each
+unless a table names a release.
+
+Release 1.2 is the base that tapes out. Its spare cells are part of the
+block, inside its abstract, and need nothing from the chip. Release 1.3
+changes only metal and via masks of release 1.2, and its views add
+``rxdm_changed_masks.txt``, one mask name to a line (Via1, Metal2, Via2,
+Metal3, Via3, Metal4, Via4 and Metal5 on both revisions), which
+``make metal1-masks`` writes from a layer-by-layer comparison of the two
+GDS files.
 
 .. list-table::
    :header-rows: 1
