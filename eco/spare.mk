@@ -49,9 +49,10 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs | $(SPARE_DESIGN)
 $(BUILD)/scan_chains.json: $(SPARE_BASE)/scan_chains.json
 	cp $< $@
 
+# The checks of release 1.2 read the chain order from the build folder, so the views bring it.
 .PHONY: eco spare-equiv
 eco: $(BUILD)/eco.odb $(BUILD)/scan_chains.json
-final: $(BUILD)/scan_chains.json
+views final: | $(BUILD)/scan_chains.json
 
 # Equivalence of the routed netlist, spares and scan held off, against release 1.1's RTL
 spare-equiv:
