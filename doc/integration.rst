@@ -412,8 +412,10 @@ What is not done or not checked
    * - the kit's extra DRC rules
      - Routine sign-off runs leave them out at this size, since they run for
        about two hours on one core. A separate run with them passed on both
-       release 1.0 layouts (``runs/05_release.rst``) and on both release
-       1.1 layouts (``runs/07_release_1_1.rst``).
+       release 1.0 layouts (``runs/05_release.rst``), on both release
+       1.1 layouts (``runs/07_release_1_1.rst``) and on both release 1.3
+       layouts (``runs/10_release_1_3.rst``). It was not run on release
+       1.2, whose base layers 1.3 keeps.
    * - IR drop from the chip's supplies
      - The block's drop is taken with ideal TopMetal1 straps.
    * - ``clk_host`` above 50 MHz

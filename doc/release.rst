@@ -11,11 +11,16 @@ It is made in metal alone on the spare cells of release 1.2
 (:doc:`eco`, Metal-only change): its base layers are those of release 1.2,
 and its hand-off adds the list of changed masks.
 
-Both layouts gave ``SIGNOFF PASS`` in the working build, with ``[frozen]``
-against release 1.2 keeping ports, pins, pin order, outline, placement and
-base layers, and equivalence against the synthesized 1.3 RTL. The project's
-own checks passed on them (``runs/09_metal1.rst``). A clean-build release run
-of 1.3 has not been made yet.
+Release 1.3 is commit a3aa45d. Both layouts gave ``SIGNOFF PASS`` with
+``[frozen]`` against release 1.2 keeping ports, pins, pin order, outline,
+placement and base layers, and equivalence against the synthesized 1.3 RTL,
+first in the working build (``runs/09_metal1.rst``) and then in a clean
+build that made releases 1.0 to 1.3 from an empty folder
+(``runs/10_release_1_3.rst``). The project's own checks passed on them in
+both. The clean-build run stopped once, at release 1.2's floorplan check
+(a chain-order file that only the spare stage's ``eco`` target copied), and
+was continued in the same build folder after the fix of a3aa45d. A run with
+the kit's extra DRC rules passed on both layouts (862 rules).
 
 .. list-table::
    :header-rows: 1
@@ -65,11 +70,13 @@ later fix can be made in metal alone (:doc:`eco`, Spare cells). No cell of
 routed. Its RTL is release 1.1's, and its testbench adds the runs of
 ``eco/bench_gaps.patch`` for the cases that 1.1's bench left out.
 
-Both layouts gave ``SIGNOFF PASS`` in the working build, with ``[frozen]``
-against release 1.1 (ports, pins, pin order, outline and placement) and the
-spare count as a goal, and the project's own checks passed on them
-(``runs/08_spares.rst``). A clean-build release run of 1.2 has not been made
-yet.
+Both layouts gave ``SIGNOFF PASS`` with ``[frozen]`` against release 1.1
+(ports, pins, pin order, outline and placement) and the spare count as a
+goal, and the project's own checks passed on them, in the working build
+(``runs/08_spares.rst``) and in the clean build of release 1.3
+(``runs/10_release_1_3.rst``). Release 1.2 ships as the base layers of 1.3,
+so it has no commit of its own. The kit's extra DRC rules were not run on
+it.
 
 .. list-table::
    :header-rows: 1

@@ -183,8 +183,6 @@ Changed masks
    5/0      GatPoly.drawing                0.000           0          0          0  -
    6/0      Cont.drawing                   0.000           0          0          0  -
    8/0      Metal1.drawing                 0.000           0          0          0  -
-   10/0     Metal2.drawing               277.440         308          0          0  mask
-   ...
    10/0     Metal2.drawing               305.330         364          0          0  mask
 
 Revision B gives ``PASS changed masks: Via1, Metal2, Via2, Metal3, Via3,

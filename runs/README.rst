@@ -225,3 +225,16 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - 0
      - unchanged
      - ``09_metal1.rst``, ``signoff.csv``
+   * - releases 1.0 to 1.3, ``make signoff`` in a clean clone, all eight
+       layouts; stopped once at 1.2's floorplan check and continued in its
+       build folder after the fix
+     - 76aa6fc, then a3aa45d
+     - ``SIGNOFF PASS`` for all eight layouts (1.2 twice), views and own
+       checks passed, 10,470 s and then 7,561 s
+     - +0.945, +0.329
+     - 0
+     - +0.100, +0.101
+     - 0
+     - 0
+     - unchanged
+     - ``10_release_1_3.rst``
