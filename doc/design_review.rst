@@ -425,3 +425,12 @@ The spares of release 1.2 and the metal-only change of release 1.3
      - The document now states the block's behaviour and that the FFT must
        finish a preamble symbol before it waits for ``fc_ready``.
      - ``collide`` (six words offered in a pause, none accepted)
+   * - S12
+     - A file of the build that only one target writes, such as release
+       1.2's copy of the chain order, is present in a working build from an
+       earlier run but missing from a clean one, so a check of the release
+       cannot run there.
+     - minor
+     - The views of release 1.2 wait for the copy (commit a3aa45d).
+     - the clean-build run of ``runs/10_release_1_3.rst``, which stopped on
+       the missing copy before the fix and passed after it
