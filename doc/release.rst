@@ -17,9 +17,10 @@ placement and base layers, and equivalence against the synthesized 1.3 RTL,
 first in the working build (``runs/09_metal1.rst``) and then in a clean
 build that made releases 1.0 to 1.3 from an empty folder
 (``runs/10_release_1_3.rst``). The project's own checks passed on them in
-both. The clean-build run stopped once, at release 1.2's floorplan check
-(a chain-order file that only the spare stage's ``eco`` target copied), and
-was continued in the same build folder after the fix of a3aa45d. A run with
+both. ``make signoff`` of a3aa45d in a fresh clone ran through releases 1.0
+to 1.3 in 14,112 s; a first run, of 76aa6fc, had stopped at release 1.2's
+floorplan check on a chain-order file that only the spare stage's ``eco``
+target copied, which a3aa45d fixed. A run with
 the kit's extra DRC rules passed on both layouts (862 rules).
 
 .. list-table::

@@ -44,9 +44,11 @@ release 1.3 from the patched copy onwards.
 
 A second fresh clone, of commit a3aa45d, started ``make signoff`` from an
 empty build folder at the same time as the continuation, so that one run
-goes through all four releases without a stop. It had given ``SIGNOFF
-PASS`` for releases 1.0 and 1.1 and was still running when this record was
-written.
+goes through all four releases without a stop. It ended with exit code 0
+after 14,112 s (3 h 55 min), with ``SIGNOFF PASS`` on all eight layouts,
+``record`` 17 of 17 on each, every own check passing and each bad input
+failing as it must; all eight final DEFs were byte for byte those of the
+first run, and the list of changed masks was the same.
 
 Sign-off
 --------

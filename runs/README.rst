@@ -238,3 +238,15 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - 0
      - unchanged
      - ``10_release_1_3.rst``
+   * - releases 1.0 to 1.3, ``make signoff`` in a clean clone without a
+       stop, all eight layouts
+     - a3aa45d
+     - ``SIGNOFF PASS`` for all eight layouts, views and own checks passed,
+       14,112 s; every final DEF as in the run before
+     - +0.945, +0.329
+     - 0
+     - +0.100, +0.101
+     - 0
+     - 0
+     - unchanged
+     - ``10_release_1_3.rst``
