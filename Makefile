@@ -8,15 +8,22 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 REV ?= A
-ifeq ($(REV),A)
-  BUILD := build/rxdm
-  CONFIG := signoff/rxdm.toml
-else ifeq ($(REV),B)
-  BUILD := build/rxdm_revb
-  CONFIG := signoff/rxdm_revb.toml
-else
+ifeq ($(filter A B,$(REV)),)
   $(error REV must be A or B)
 endif
+
+# PART=2lane builds the two-lane part, rxdm_2lane, from its own patched copy of the release 1.3
+# sources (two_lane/two_lane.mk). Without it the one-lane part rxdm is built.
+PART ?=
+ifeq ($(PART),)
+  TOP := rxdm
+else ifeq ($(PART),2lane)
+  TOP := rxdm_2lane
+else
+  $(error PART must be empty or 2lane)
+endif
+BUILD := build/$(TOP)$(if $(filter B,$(REV)),_revb)
+CONFIG := signoff/$(notdir $(BUILD)).toml
 
 # Each later release starts from revision REV's routed database of the one before: the
 # functional ECO (make ECO=eco1, release 1.1), the spare cells (ECO=spare, release 1.2) and the
@@ -24,24 +31,33 @@ endif
 ECO ?=
 BASE := $(BUILD)
 ifneq ($(filter eco1 spare metal1,$(ECO)),)
+  ifneq ($(PART),)
+    $(error ECO applies to the one-lane part only)
+  endif
   BUILD := $(BASE)_$(ECO)
   CONFIG := signoff/$(notdir $(BUILD)).toml
 else ifneq ($(ECO),)
   $(error ECO must be empty, eco1, spare or metal1)
 endif
 
-TOP := rxdm
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/rxdm_func.sdc
 SHIFT_SDC := constraints/rxdm_shift.sdc
 SIGNOFF_JOBS := 8
 
+ifeq ($(PART),)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_DIR := build/synth
+SYNTH_DEPS := design.json $(RTL)
+SYNTH_STAMPED := $(SYNTH_DEPS)
+else
+include two_lane/two_lane.mk
+endif
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 LOGS := $(BUILD)/logs
 
 # Each stage reads the previous stage's database and saves its own in $(BUILD).
 export REVISION := $(REV)
+export DESIGN_TOP := $(TOP)
 export BUILD_DIR := $(CURDIR)/$(BUILD)
 export SDC_FUNC := $(CURDIR)/$(FUNC_SDC)
 export SDC_SHIFT := $(CURDIR)/$(SHIFT_SDC)
@@ -61,10 +77,8 @@ define stamp
 endef
 
 # Synthesis
-SYNTH_INPUTS := design.json $(RTL) $(FUNC_SDC) tools/synth.tcl
-
-$(SYNTH_DIR)/synth.inputs: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION))
+$(SYNTH_DIR)/synth.inputs: $(SYNTH_DEPS) $(FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH_STAMPED) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
