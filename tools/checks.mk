@@ -8,6 +8,7 @@ FINAL_NETLIST = $(BUILD)/final.v
 SCAN_ORDER = $(BUILD)/scan_chains.json
 XCHECK_NETLIST ?= build/synth/$(TOP).v
 XCHECK_STIM := tests/cases/short.stim
+XCHECK_TB ?= scripts/xcheck_tb.sv
 CHECK_THREADS := 4
 
 # Kit models: cells for the netlists and for the clock gate cell in the RTL, SRAMs for both
@@ -26,7 +27,7 @@ SCAN_SIM = $(GATE_SIM) -f {files} --top {top}
 LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
 # $(call xcheck_run,DESIGN_FILES,LOG)
-xcheck_run = { printf '%s\n' $(1) $(MODELS) scripts/xcheck_tb.sv > $(2).f && \
+xcheck_run = { printf '%s\n' $(1) $(MODELS) $(XCHECK_TB) > $(2).f && \
   $(GATE_SIM) -f $(2).f --top rxdm_xcheck_tb +stim=$(XCHECK_STIM) > $(2) 2>&1; }
 
 .PHONY: own-checks scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad clock-report clock-report-bad \

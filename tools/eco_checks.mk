@@ -10,13 +10,14 @@ RULE_DESIGN ?= $(ECO_DESIGN)
 RULE_RTL ?= $(ECO_RTL)
 RULE_SRC ?= $(ECO_SRC)
 RULE_CHECKS ?= $(ECO_CHECKS)
+RULE_CHECKER ?= scripts/last_pair_check.sv
 ECO_RULE_RUNS := workload short robust_align edges errors host backpressure stall reset_core reset_host collide
 ECO_DESIGN_KEY = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RULE_DESIGN)"))$(1)))')
 ECO_BENCH_FILES = $(call ECO_DESIGN_KEY,["bench"]["files"])
 ECO_BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(RULE_DESIGN)"))["bench"]["top"])')
 
 # $(call eco_rule_run,DESIGN_FILES,FOLDER,RUN)
-eco_rule_run = { printf '%s\n' $(1) $(MODELS) $(ECO_BENCH_FILES) scripts/last_pair_check.sv > $(2)/files.f && \
+eco_rule_run = { printf '%s\n' $(1) $(MODELS) $(ECO_BENCH_FILES) $(RULE_CHECKER) > $(2)/files.f && \
   $(GATE_SIM) -f $(2)/files.f --top $(ECO_BENCH_TOP) +test=$(3) $$([ $(3) = collide ] && echo +last_pair_cases) \
   > $(2)/$(3).log 2>&1; }
 

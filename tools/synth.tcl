@@ -1,7 +1,8 @@
-# Synthesis of rxdm at the slow corner
+# Synthesis of rxdm or rxdm_2lane at the slow corner
 
 lassign $argv netlist stages reports sdc
 set rtl [lrange $argv 4 end]
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "rxdm"}]
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner slow_1p08V_125C
@@ -35,7 +36,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top rxdm $rtl
+read_rtl -top $top $rtl
 
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -65,7 +66,7 @@ foreach line [split [read $stream] "\n"] {
   if {![regexp {^\s+(sg13g2_\S+|RM_\S+)\s+\\?(\S+)\s+\($} $line -> cell name]} continue
   incr cells
   if {![string match sg13g2_dfrbp* $cell]} continue
-  set unit rxdm
+  set unit $top
   set parts [lrange [split $name .] 0 end-1]
   set first [lsearch -glob $parts u_*]
   if {$first >= 0} {

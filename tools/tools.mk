@@ -6,9 +6,9 @@ PNR_THREADS := 8
 EQUIV_THREADS := 8
 
 # synthesis
-# $(call synth_run,NETLIST,STAGE_FOLDER,REPORT_FOLDER,SDC,RTL_FILES,LOG)
+# $(call synth_run,NETLIST,STAGE_FOLDER,REPORT_FOLDER,SDC,RTL_FILES,LOG), top $(TOP)
 SYNTH_VERSION = $(shell gatesyn --version)
-synth_run = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) 2> $(6) || { tail -n 20 $(6); exit 1; }
+synth_run = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TOP) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) 2> $(6) || { tail -n 20 $(6); exit 1; }
 
 # place and route, one stage script a call
 # $(call pnr_run,SCRIPT,LOG)
