@@ -64,7 +64,7 @@ export SDC_SHIFT := $(CURDIR)/$(SHIFT_SDC)
 export THREADS := $(PNR_THREADS)
 export NETLIST := $(CURDIR)/$(SYNTH_NETLIST)
 
-.PHONY: all synth floorplan pdn place cts route eco final views signoff release-signoff floorplan-check floorplan-check-bad bench early ci equiv clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final views signoff signoff-1lane signoff-2lane release-signoff floorplan-check floorplan-check-bad bench early ci equiv clean FORCE
 all: final
 
 # Content stamps
@@ -89,7 +89,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 synth: $(SYNTH_NETLIST)
 
 # Layout stages
-FLOW_COMMON := flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC)
+FLOW_COMMON := flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC) $(if $(PART),flow/rxdm_2lane.tcl)
 
 # $(call stage,NAME,INPUTS)
 define stage
@@ -107,7 +107,12 @@ ifeq ($(ECO),)
 $(eval $(call stage,floorplan,$(SYNTH_NETLIST) flow/scan.tcl))
 $(eval $(call stage,pdn,$(BUILD)/floorplan.odb))
 $(eval $(call stage,place,$(BUILD)/pdn.odb flow/scan.tcl))
+ifeq ($(PART),)
 $(eval $(call stage,cts,$(BUILD)/place.odb))
+else
+$(eval $(call stage,spares,$(BUILD)/place.odb $(BUILD)/spare_cells.tcl flow/spare_cells.tcl))
+$(eval $(call stage,cts,$(BUILD)/spares.odb))
+endif
 $(eval $(call stage,route,$(BUILD)/cts.odb))
 $(eval $(call stage,eco,$(BUILD)/route.odb))
 endif
@@ -142,9 +147,17 @@ floorplan-check-bad:
 	  $(if $(filter B,$(REV)),--reference $(REFERENCE_DEF)) $(FLOORPLAN_BAD)/final.def > $(FLOORPLAN_BAD)/result.txt
 	grep '^MISS  routing blockage on Metal3 over the keep-out' $(FLOORPLAN_BAD)/result.txt
 
+# The one-lane line and the two-lane part
+signoff:
+	$(MAKE) signoff-1lane
+	$(MAKE) signoff-2lane
+
+signoff-2lane:
+	$(MAKE) PART=2lane part-signoff
+
 # Release 1.0 first, then the functional ECO on its databases (1.1), the spare cells (1.2) and the
 # metal-only change on them (1.3)
-signoff:
+signoff-1lane:
 	$(MAKE) release-signoff
 	$(MAKE) eco-signoff
 	$(MAKE) spare-signoff
@@ -168,7 +181,7 @@ early: $(BUILD)/place.odb
 # Equivalence of the placed netlist, with scan chains stitched, against the RTL
 equiv: $(BUILD)/place.odb
 	@mkdir -p $(LOGS)
-	$(call equiv_run,$(BUILD)/place.v,build/equiv/$(REV),$(SYNTH_DIR)/stages,$(LOGS)/equiv.log)
+	$(call equiv_run,$(BUILD)/place.v,build/equiv/$(if $(PART),$(PART)_)$(REV),$(SYNTH_DIR)/stages,$(LOGS)/equiv.log,$(if $(PART),$(PART_DESIGN)))
 
 # Continuous integration, through global placement of revision A
 ci:
@@ -179,6 +192,11 @@ ci:
 	signoff run signoff/rxdm_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1 -j $(SIGNOFF_JOBS)
 	$(MAKE) metal1-source
 	signoff run signoff/rxdm_metal1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_metal1 -j $(SIGNOFF_JOBS)
+	$(MAKE) PART=2lane part-source
+	signoff run signoff/rxdm_2lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_2lane -j $(SIGNOFF_JOBS)
+	$(MAKE) PART=2lane REV=A place equiv early
+	DESIGN_TOP=rxdm_2lane python3 scripts/check_floorplan.py --revision A --chains build/rxdm_2lane/scan_chains.json \
+	  build/rxdm_2lane/place.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD) build/equiv build/signoff build/eco1 build/spare build/metal1

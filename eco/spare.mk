@@ -37,8 +37,8 @@ $(BUILD)/spare_plan.inputs: $(SPARE_BASE)/eco.def scripts/spare_plan.py FORCE
 $(BUILD)/spare_cells.tcl: $(BUILD)/spare_plan.inputs
 	python3 scripts/spare_plan.py $(SPARE_BASE)/eco.def --lef $(SPARE_LEF) --tcl $@ --plan $(BUILD)/spare_plan.json
 
-$(BUILD)/eco.inputs: $(BUILD)/spare_cells.tcl $(SPARE_BASE)/eco.odb $(ECO_STAGE_COMMON) flow/spare.tcl FORCE
-	$(call stamp,$(BUILD)/spare_cells.tcl $(SPARE_BASE)/eco.odb $(ECO_STAGE_COMMON) flow/spare.tcl,$(PNR_VERSION))
+$(BUILD)/eco.inputs: $(BUILD)/spare_cells.tcl $(SPARE_BASE)/eco.odb $(ECO_STAGE_COMMON) flow/spare.tcl flow/spare_cells.tcl FORCE
+	$(call stamp,$(BUILD)/spare_cells.tcl $(SPARE_BASE)/eco.odb $(ECO_STAGE_COMMON) flow/spare.tcl flow/spare_cells.tcl,$(PNR_VERSION))
 
 # Sign-off reads the release's design description even for its extraction of the views.
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs | $(SPARE_DESIGN)

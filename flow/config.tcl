@@ -1,18 +1,18 @@
 # Layout settings of rxdm, by stage
 
 # Design and revision
-set design rxdm
+set design [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "rxdm"}]
+if {$design ni {rxdm rxdm_2lane}} {
+    error "DESIGN_TOP must be rxdm or rxdm_2lane, not $design"
+}
 set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "A"}]
 if {$revision ni {A B}} {
     error "REVISION must be A or B, not $revision"
 }
-set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root_dir/build/synth/rxdm.v"}]
-set build_dir [expr {$revision eq "A" ? "$root_dir/build/rxdm" : "$root_dir/build/rxdm_revb"}]
-if {[info exists ::env(BUILD_DIR)]} {
-    set build_dir $::env(BUILD_DIR)
-}
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$root_dir/build/synth/$design.v"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$root_dir/build/$design[expr {$revision eq "B" ? "_revb" : ""}]"}]
 set sdc_files [dict create \
     func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "$root_dir/constraints/rxdm_func.sdc"}] \
     shift [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "$root_dir/constraints/rxdm_shift.sdc"}]]
@@ -124,6 +124,7 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
 
 # Clock tree
+set cts_start_stage place
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
@@ -141,6 +142,11 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Extraction here takes the rules' nominal model, and sign-off's fast corner about 11% less
 # wire capacitance, so hold is repaired to a small margin.
 set eco_hold_margin 0.02
+
+# The two-lane part changes some of the settings above.
+if {$design eq "rxdm_2lane"} {
+    source $flow_dir/rxdm_2lane.tcl
+}
 
 # Shared steps
 

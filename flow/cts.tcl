@@ -1,7 +1,7 @@
 # Clock tree, then setup and hold repair on propagated clocks
 
 source [file join [file dirname [info script]] config.tcl]
-open_stage place
+open_stage $cts_start_stage
 
 # Liberty limits every cell to a fanout of 8, clock buffers included. Without a skew limit the
 # tree builder trades skew for slack, which left over 0.6 ns between registers.

@@ -26,5 +26,5 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
 report_clock_skew
 report_design_area
 
-exec python3 $root_dir/scripts/merge_gds.py $build_dir/final.def $build_dir/final.gds >@ stdout 2>@ stderr
+exec python3 $root_dir/scripts/merge_gds.py --top $design $build_dir/final.def $build_dir/final.gds >@ stdout 2>@ stderr
 exec python3 $root_dir/scripts/layout_png.py $build_dir/final.def $build_dir/final.png >@ stdout 2>@ stderr

@@ -39,9 +39,9 @@ regexp {_(\d)p(\d+)V_(m?\d+)C\.lib$} [lindex [dict get $view_libs $corner] 0] ->
 set pvt "$volts.$decimals V, [string map {m -} $degrees] C"
 set variation [format %g [expr {round(($late - 1) * 1000) / 10.0}]]
 set notes [list \
-    "$library: rxdm in $mode mode at the $corner corner ($pvt), revision $revision." \
+    "$library: $design in $mode mode at the $corner corner ($pvt), revision $revision." \
     "Written from the routed database and the hand-off SPEF of its corner, [file tail $spef], with the clock" \
-    "tree propagated, on the views' rxdm_$mode.sdc without its driving cells, with [join $cases { and }] held static." \
+    "tree propagated, on the views' ${design}_$mode.sdc without its driving cells, with [join $cases { and }] held static." \
     "Outputs drive [format %g [expr {$load * 1000}]] fF. Inputs have no driving cell, so the chip's own driver and slew apply." \
     "Setup and hold arcs carry the block's $variation% on-chip variation. Clock-to-output arcs are nominal," \
     "so the chip's own derate applies to them. Clock uncertainty is left to the chip." \

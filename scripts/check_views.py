@@ -26,6 +26,7 @@ EXCEPTION = (r"^(set_false_path|set_max_delay|set_min_delay|set_multicycle_path|
 SPEF_SCALES = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 SPEF_UNIT = re.compile(r"^\*C_UNIT\b.*$", re.M)
 NOMINAL_SPEF = "rxdm_typ.spef"
+CONSTRAINTS_TOP = "rxdm"
 
 # Each timing session reports the wire capacitance of the clock input as it was read, which must
 # follow the corner's unit.
@@ -546,7 +547,7 @@ def time_views(args, views, revision, bare_too):
             jobs[("block", mode, corner)] = (
                 args.openroad, "check_views_timing.tcl",
                 dict(common, CHECK_DEF=os.path.join(views, "final.def"),
-                     CHECK_SDC=os.path.join(args.constraints, f"{TOP}_{mode}.sdc")),
+                     CHECK_SDC=os.path.join(args.constraints, f"{CONSTRAINTS_TOP}_{mode}.sdc")),
                 os.path.join(args.work, f"block_{mode}_{corner}.log"))
             sessions = [("handoff", handoff)]
             if bare_too and corner in MODEL_CORNERS[mode]:
@@ -1008,7 +1009,9 @@ def check_models(report, views, args, revision, widths, tables):
 
 
 def main():
+    global TOP, NOMINAL_SPEF
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", default="rxdm", choices=("rxdm", "rxdm_2lane"), help="hand-off cell")
     parser.add_argument("--revision", required=True, choices=("A", "B"))
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--reference-def", help="revision A's DEF, for revision B's pins")
@@ -1020,6 +1023,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="timing sessions at a time")
     parser.add_argument("--items", default=",".join(ITEMS), help=f"some of {','.join(ITEMS)}")
     args = parser.parse_args()
+    TOP = args.top
+    NOMINAL_SPEF = f"{TOP}_typ.spef"
     args.sta = args.sta.split()
     args.openroad = args.openroad.split()
     items = args.items.split(",")

@@ -20,7 +20,7 @@ dict for {corner libs} $corner_libs {
 # The reference registers follow the routed clock tree, so the parasitics come before the SDC,
 # each corner's hand-off file for its scene.
 dict for {corner libs} $corner_libs {
-    read_spef -corner ${mode}_$corner $build_dir/rxdm_$corner.spef
+    read_spef -corner ${mode}_$corner $build_dir/${design}_$corner.spef
 }
 set ::clock_tree_built 1
 

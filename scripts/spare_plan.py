@@ -7,7 +7,7 @@ import re
 import sys
 
 # One group, from the gates that the first functional ECO took and the netlist's own mix
-GROUP_CELLS = [
+RELEASE_1_2_GROUP = [
     ("inv", "sg13g2_inv_1", 2),
     ("nand2", "sg13g2_nand2_1", 2),
     ("nor2", "sg13g2_nor2_1", 2),
@@ -20,6 +20,13 @@ GROUP_CELLS = [
     ("buf4", "sg13g2_buf_4", 1),
     ("flop", "sg13g2_sdfrbpq_1", 1),
 ]
+
+# The two-lane part's group. The metal-only change of release 1.3 took about ten NAND2 and ten
+# NOR2 and so spread over eight groups, so a group here has four of each.
+TWO_LANE_GROUP = [(kind, master, 4 if kind in ("nand2", "nor2") else count)
+                  for kind, master, count in RELEASE_1_2_GROUP]
+GROUP_MIXES = {"release_1_2": RELEASE_1_2_GROUP, "two_lane": TWO_LANE_GROUP}
+GROUP_CELLS = RELEASE_1_2_GROUP
 TIE_LOW = "sg13g2_tielo"
 TIE_HIGH = "sg13g2_tiehi"
 TIE_FANOUT = 8
@@ -79,7 +86,10 @@ def main():
     parser.add_argument("--reach", type=float, default=200.0, help="largest flop-to-group distance in um")
     parser.add_argument("--tcl")
     parser.add_argument("--plan", help="JSON plan of the groups")
+    parser.add_argument("--mix", choices=sorted(GROUP_MIXES), default="release_1_2", help="cells of a group")
     args = parser.parse_args()
+    global GROUP_CELLS
+    GROUP_CELLS = GROUP_MIXES[args.mix]
     if args.types:
         print(" ".join(master for _, master, _ in GROUP_CELLS if not FLOP.match(master)))
         return

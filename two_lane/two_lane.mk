@@ -27,3 +27,48 @@ $(PART_DESIGN): $(PART_DIR)/source.inputs
 
 .PHONY: part-source
 part-source: $(PART_DESIGN)
+
+# Spare groups, planned on the placed design by the rules of release 1.2 with the part's mix
+SPARE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+$(BUILD)/spare_plan.inputs: $(BUILD)/place.odb scripts/spare_plan.py FORCE
+	$(call stamp,$(BUILD)/place.def scripts/spare_plan.py,)
+
+$(BUILD)/spare_cells.tcl: $(BUILD)/spare_plan.inputs
+	python3 scripts/spare_plan.py $(BUILD)/place.def --mix two_lane --lef $(SPARE_LEF) --tcl $@ --plan $(BUILD)/spare_plan.json
+
+# Project checks on the part's RTL, bench and layouts. The four-state bench and the LAST_PAIR
+# checker name the one-lane top, so the part gets copies that name its own.
+PART_CHECKS := build/checks/2lane
+SCAN_SPARES := $(BUILD)/spare_plan.json
+
+$(PART_CHECKS)/xcheck_tb.sv: scripts/xcheck_tb.sv
+	@mkdir -p $(@D)
+	sed 's/^  rxdm dut (\.\*);$$/  rxdm_2lane dut (.*);/' $< > $@
+	grep -q '^  rxdm_2lane dut ' $@
+
+$(PART_CHECKS)/last_pair_check.sv: scripts/last_pair_check.sv
+	@mkdir -p $(@D)
+	sed 's/^bind rxdm last_pair_check /bind rxdm_2lane last_pair_check /' $< > $@
+	grep -q '^bind rxdm_2lane ' $@
+
+PART_CHECK_VARS = RTL="$(RTL)" XCHECK_NETLIST=$(SYNTH_NETLIST) BENCH_FILES=$(PART_SRC)/tb/rxdm_tb.sv \
+  XCHECK_TB=$(PART_CHECKS)/xcheck_tb.sv RULE_CHECKER=$(PART_CHECKS)/last_pair_check.sv \
+  PINS_A=build/rxdm_2lane/final.def PINS_B=build/rxdm_2lane_revb/final.def \
+  RULE_DESIGN=$(PART_DESIGN) RULE_RTL="$(RTL)" RULE_SRC=$(PART_SRC) RULE_CHECKS=$(PART_CHECKS)
+
+# Equivalence of the routed netlist, scan held off, against the part's RTL
+.PHONY: part-equiv part-signoff
+part-equiv:
+	@mkdir -p $(LOGS)
+	$(call equiv_run,$(BUILD)/final.v,build/equiv/$(notdir $(BUILD)),$(SYNTH_DIR)/stages,$(LOGS)/equiv.log,$(PART_DESIGN))
+
+part-signoff:
+	$(MAKE) PART=2lane REV=A views
+	$(MAKE) PART=2lane REV=B views
+	signoff run signoff/rxdm_2lane.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rxdm_2lane_revb.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) PART=2lane $(PART_CHECKS)/xcheck_tb.sv $(PART_CHECKS)/last_pair_check.sv
+	$(MAKE) PART=2lane REV=A $(PART_CHECK_VARS) floorplan-check floorplan-check-bad spare-check spare-check-bad \
+	  scan-shift xcheck clock-report pins read-check eco-rule-check part-equiv views-bad
+	$(MAKE) PART=2lane REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift clock-report part-equiv
