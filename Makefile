@@ -129,11 +129,11 @@ final: views
 # Sign-off of both revisions, with the project's own checks
 include tools/checks.mk scripts/checks.mk tools/eco_checks.mk scripts/masks.mk scripts/spares.mk
 
-REFERENCE_DEF := build/rxdm$(if $(ECO),_$(ECO))/final.def
+REFERENCE_DEF := build/$(TOP)$(if $(ECO),_$(ECO))/final.def
 
 floorplan-check:
 	python3 scripts/check_floorplan.py --revision $(REV) --chains $(BUILD)/scan_chains.json \
-	  $(if $(filter spare metal1,$(ECO)),--spares $(SPARE_PLAN)) \
+	  $(if $(or $(filter spare metal1,$(ECO)),$(PART)),--spares $(SPARE_PLAN)) \
 	  $(if $(filter B,$(REV)),--reference $(REFERENCE_DEF)) $(BUILD)/final.def
 
 # The same check on the final DEF with the keep-out's Metal3 blockage taken out

@@ -3,3 +3,8 @@
 # Clock tree
 # Spare groups are placed with the design, so the tree starts from them.
 set cts_start_stage spares
+
+# Floorplan
+# The spare groups add about 1.5% to the logic area before the tree. At 1.12 the routed
+# design came out at 50.3% with them, so the allowance takes them in as well.
+set area_allowance 1.14
