@@ -36,6 +36,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# A count per unit keeps every module, with logic still optimized across their borders. Its
+# netlist is for the count alone.
+if {[info exists ::env(SYNTH_UNITS)]} {
+  set_keep_hierarchy -all -across
+}
+
 read_rtl -top $top $rtl
 
 read_sdc -read_dir /opt/signoff $sdc

@@ -8,6 +8,10 @@ EQUIV_THREADS := 8
 # synthesis
 # $(call synth_run,NETLIST,STAGE_FOLDER,REPORT_FOLDER,SDC,RTL_FILES,LOG), top $(TOP)
 SYNTH_VERSION = $(shell gatesyn --version)
+# $(call unit_count_run,FOLDER,SDC,RTL_FILES,LOG): cells by module, the same synthesis with every module kept
+unit_count_run = SYNTH_UNITS=1 SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TOP) gatesyn tools/synth.tcl $(1)/units.v $(1)/stages $(1)/reports $(2) $(3) \
+  2> $(4) || { tail -n 20 $(4); exit 1; }; \
+  awk '/^=== /{ module = $$2 } / cells$$/{ print module, $$1 }' $(1)/reports/cells.txt > $(1)/module_cells.txt
 synth_run = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TOP) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) 2> $(6) || { tail -n 20 $(6); exit 1; }
 
 # place and route, one stage script a call
