@@ -72,3 +72,13 @@ part-signoff:
 	$(MAKE) PART=2lane REV=A $(PART_CHECK_VARS) floorplan-check floorplan-check-bad spare-check spare-check-bad \
 	  scan-shift xcheck clock-report pins read-check eco-rule-check part-equiv views-bad
 	$(MAKE) PART=2lane REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift clock-report part-equiv
+
+# Cells per unit of the part's RTL, for the size record against the plan
+PART_UNITS := $(PART_DIR)/units
+
+.PHONY: part-units
+part-units: $(PART_DESIGN)
+	rm -rf $(PART_UNITS)
+	mkdir -p $(PART_UNITS)/stages $(PART_UNITS)/reports
+	$(call unit_count_run,$(PART_UNITS),$(FUNC_SDC),$(RTL),$(PART_UNITS)/synth.log)
+	python3 scripts/unit_cells.py $(PART_UNITS)/module_cells.txt
