@@ -8,3 +8,8 @@ set cts_start_stage spares
 # The spare groups add about 1.5% to the logic area before the tree. At 1.12 the routed
 # design came out at 50.3% with them, so the allowance takes them in as well.
 set area_allowance 1.14
+
+# The window between the estimate banks and the robust buffers carries the register port and
+# the frame-control and tone-map wires between the north rows and the channel. At 100 um its
+# gcells held most of the global-route overflow, so the part, 112 um wider, gives it 140.
+set south_window 140.0
