@@ -58,10 +58,14 @@ PART_CHECK_VARS = RTL="$(RTL)" XCHECK_NETLIST=$(SYNTH_NETLIST) BENCH_FILES=$(PAR
   RULE_DESIGN=$(PART_DESIGN) RULE_RTL="$(RTL)" RULE_SRC=$(PART_SRC) RULE_CHECKS=$(PART_CHECKS)
 
 # Equivalence of the routed netlist, scan held off, against the part's RTL
-.PHONY: part-equiv part-signoff
+.PHONY: part-equiv part-picture part-signoff
 part-equiv:
 	@mkdir -p $(LOGS)
 	$(call equiv_run,$(BUILD)/final.v,build/equiv/$(notdir $(BUILD)),$(SYNTH_DIR)/stages,$(LOGS)/equiv.log,$(PART_DESIGN))
+
+# Picture of the layout with the spare groups
+part-picture:
+	python3 scripts/spare_png.py $(BUILD)/final.def $(BUILD)/spares.png --plan $(BUILD)/spare_plan.json
 
 part-signoff:
 	$(MAKE) PART=2lane REV=A views
@@ -70,7 +74,7 @@ part-signoff:
 	signoff run signoff/rxdm_2lane_revb.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) PART=2lane $(PART_CHECKS)/xcheck_tb.sv $(PART_CHECKS)/last_pair_check.sv
 	$(MAKE) PART=2lane REV=A $(PART_CHECK_VARS) floorplan-check floorplan-check-bad spare-check spare-check-bad \
-	  scan-shift xcheck clock-report pins read-check eco-rule-check part-equiv views-bad
+	  scan-shift xcheck clock-report pins read-check eco-rule-check part-equiv views-bad part-picture
 	$(MAKE) PART=2lane REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift clock-report part-equiv
 
 # Cells per unit of the part's RTL, for the size record against the plan
