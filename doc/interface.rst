@@ -133,6 +133,56 @@ rises. A register access raises ``host_ack`` 4 or 5 ``clk_host`` cycles after
 the edge that first samples ``host_req``, and a RAM access waits in addition for
 an idle cycle of its RAM. :doc:`host_port` gives the crossing in detail.
 
+Waiting for a RAM
+~~~~~~~~~~~~~~~~~
+
+The datapath goes first on the tone-map and estimate RAMs, so a host access to
+a RAM waits for a cycle in which the datapath leaves it idle. A symbol of two or
+more pairs alternates the two estimate banks, and the tone-map reader reads at
+most four words back to back (at a frame start) and then one word for every
+four pairs, so such traffic leaves a free cycle within a few cycles. Symbols of
+one pair (``LAST_PAIR`` = 0) are different, because every pair lies in bank 0
+and needs a map word of its own.
+
+In the one-lane part a payload pair is issued only every second cycle, which
+leaves every second cycle free on both RAMs. Preamble pairs are taken in every
+cycle, however, and each one-pair preamble symbol writes bank 0. While the FFT
+sends one-pair preamble symbols back to back, an access to ``0x2000`` or
+``0x2001`` therefore waits until the FFT stops sending them. This part has no
+bound on that wait, so software must not read or write bank 0 during such a
+stream.
+
+In the two-lane part payload pairs come in every cycle too, and a frame has no
+length limit, so a long frame of one-pair symbols would hold off an access to
+bank 0 or to the frame's tone-map RAM for the whole frame. The two-lane part
+therefore bounds the wait:
+
+* The register file counts the cycles in which a RAM access waits. After 8
+  such cycles it raises a pause for one cycle.
+* In the pause cycle the input stage issues no pair, the tone-map reader
+  starts no read, and ``fft_ready`` is loaded with 0.
+* In the next cycle ``fft_ready`` is low, no payload pair reads an estimate
+  bank, no map word is read, and the access is granted after 9 cycles of
+  waiting.
+* In a stream of one-pair preamble symbols the estimator's writes of the pairs
+  already taken still use bank 0, and the free cycle reaches it three cycles
+  later, after 12 cycles of waiting.
+* An access that still waits 8 cycles after a pause gets another pause.
+
+The bound of 8 cycles lies above the reader's four back-to-back reads, so
+traffic of symbols with two or more pairs never reaches it and never loses an
+FFT cycle. A pause happens only while a host access waits, so the workload with
+the decoder ready still takes a 2,048-carrier symbol in 1,024 cycles. Each
+pause costs the FFT one cycle.
+
+At the ports of the two-lane part a tone-map or estimate access raises
+``host_ack`` at most 6 ``clk_host`` cycles plus 14 ``clk_core`` cycles (12 of
+waiting and 2 for the read data) after the ``clk_host`` edge that first samples
+``host_req``, unless a reset falls inside the access. The testbench checks this
+for every RAM access. In the ``host`` run of sign-off run
+``build/signoff/bench2`` the longest took 200 ns against the limit of 239.1 ns,
+with the access reading bank 0 during a frame of one-pair symbols.
+
 Register map
 ------------
 
@@ -170,8 +220,9 @@ earlier releases ``0x0002`` is unmapped and reads 0.
    * - ``0x0002``
      - ``RELEASE``
      - read only (from release 1.3)
-     - 31:0 the release, ``0x00000013`` in release 1.3
-     - ``0x00000013``
+     - 31:0 the release, ``0x00000013`` in release 1.3 and ``0x00000020`` in
+       the two-lane part (release 2.0)
+     - ``0x00000013``, ``0x00000020``
    * - ``0x0010`` + ``i``, ``i`` = 0 to 15
      - ``SLOT``\ ``i``
      - read, write
@@ -272,7 +323,8 @@ taken, and a held value takes effect in that cycle. The FFT must therefore
 finish a preamble symbol before it waits for an FC word to be accepted. An
 FFT that holds a preamble symbol until ``fc_ready`` rises stops the block.
 In the ``collide`` run none of six FC words offered during such a pause was
-accepted before the FFT resumed.
+accepted before the FFT resumed, in the one-lane part and in the two-lane
+part (sign-off run ``build/signoff/bench2``).
 
 From release 1.3 a write that drops a held value sets ``ERR_REPLACED``
 (``STATUS`` bit 4). This happens for a write while a value is held, and for a
@@ -313,6 +365,12 @@ accepted.
 While the decoder holds ``sb_ready`` low, the frame's last pair may wait for
 output credit, and the wait grows by that time.
 
+The two-lane part issues a pair in every cycle, so the pairs ahead of the
+frame's last pair leave the queue twice as fast, and the rules above hold
+unchanged. In the ``collide`` run of sign-off run ``build/signoff/bench2`` a
+value held over a 2,048-carrier frame waited for the preamble after it, whose
+last pair came 1,024 cycles (``LAST_PAIR + 1``) after the frame's last pair.
+
 Colliding requests
 ------------------
 
@@ -323,7 +381,12 @@ Colliding requests
      - outcome
    * - host access and datapath on one RAM in one cycle
      - the datapath goes first and the host access waits for an idle
-       cycle; the datapath never stalls for the host
+       cycle; in the one-lane part the datapath never stalls for the host
+   * - host access to a RAM that the datapath uses in every cycle, two-lane
+       part
+     - after 8 cycles of waiting ``fft_ready`` is low for one cycle, decided
+       a cycle ahead, the RAM is idle in that cycle and the access is
+       performed in it, as described under `Waiting for a RAM`_
    * - host write to a tone map that the open frame uses
      - a word that the reader fetches after the write has landed carries
        the new codes; which symbol first sees it is free, so maps should be

@@ -321,6 +321,8 @@ hold ``fft_ready`` low in these cases:
   an earlier symbol that has not been drained
 * its input queue is full while an earlier pair waits for its tone-map codes
   or for the estimate writes of a preamble
+* in the two-lane part, for one cycle after a host access has waited 8 cycles
+  for a tone-map or estimate RAM (:doc:`interface`, Waiting for a RAM)
 
 The workload figure ``symbol_lane_cycles`` is ``LANES`` times the number of
 ``clk_core`` cycles from the first to the last accepted pair of a 2,048-carrier
@@ -343,6 +345,18 @@ holds after a preamble of any length, including one pair. The workload figure
 
 An FC word offered while a frame is open or draining waits, and is not an
 error.
+
+The FFT must not offer a frame's payload pairs before that frame's FC word has
+been accepted. ``fft_ready`` does not depend on ``fc_ready`` or on the frame
+state, and a payload pair that arrives while no frame is open is accepted and
+dropped with ``ERR_NOFRAME`` (see `Pair sequencing`_). Such pairs never enter
+the input queue, so ``fft_ready`` stays high and the block takes one of them in
+every cycle, at both rates. So when ``fc_ready`` still holds the next FC word
+back, for example while the robust buffers of the previous frame drain, every
+payload pair offered meanwhile is lost, and the frame that follows misses
+them. The one-lane part takes these pairs at one a cycle as well, although it
+issues valid pairs only every second cycle. The ``errors`` run checks the
+dropping of payload pairs sent without a frame.
 
 Errors
 ------
@@ -450,9 +464,10 @@ its data in cycle ``t + 2``. Clock gates sit behind ``rxdm_clock_gate``,
 synchronizers behind ``rxdm_sync`` and ``rxdm_reset_sync``.
 
 The datapath has priority over the host on every RAM. The tone-map reader
-reads one word in four cycles at full rate, and a payload symbol reads one
-estimate bank at a time, so the host finds free cycles on every RAM within a
-few cycles.
+reads one word in four cycles at full rate, and a symbol of two or more pairs
+alternates the estimate banks, so the host finds free cycles on every RAM
+within a few cycles. One-pair symbols can keep a RAM busy for much longer, as
+:doc:`interface` (Waiting for a RAM) describes.
 
 RTL freeze
 ----------
@@ -482,6 +497,48 @@ The output buffer follows the lane count. It must hold every beat in flight
 between the issue of a pair and the packer. At one lane the workload keeps
 full rate with 10 entries and not with 8, and 12 are built. At two lanes
 16 are built.
+
+Two-lane part
+-------------
+
+``rxdm_2lane`` (release 2.0) is the same block at ``LANES = 2``, kept in the
+same repository as a second part for the same slot. Its sources are release
+1.3's with one more patch (``two_lane/rxdm_2lane.patch``). It has the ports,
+register map and function of release 1.3, with ``RELEASE`` reading
+``0x00000020`` and a bound on the host's wait for a RAM.
+
+Each lane takes one carrier of a pair, so the input stage issues a pair in
+every cycle of a symbol, for every code and in robust mode: 235 M carriers/s,
+and a 2,048-carrier symbol in 1,024 cycles. The workload figure is
+``symbol_cycles``, the number of ``clk_core`` cycles from the first to the last
+accepted pair of a 2,048-carrier symbol, both included, largest over the
+workload's symbols with the decoder always ready. The workload run holds an
+all-4096-QAM frame, which fills a beat in every cycle, and robust symbols of 2,
+4 and 5 copies at the worst alignment of copy boundaries on sum words. There a
+one-carrier notch moves every later pair across a word boundary, and the copy
+length is chosen so that one pair adds into the last sum word of one copy,
+which it straddles, and into word 0 of the next, three sum words in one cycle.
+
+.. list-table:: Workload figures of sign-off run ``build/signoff/bench2``
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - two-lane part
+   * - ``symbol_cycles``
+     - at most 1,024
+     - 1,024
+   * - ``fc_to_payload_cycles``
+     - at most 6
+     - 1
+
+At one pair per cycle a tone-map or estimate RAM can be busy in every cycle of
+a frame of one-pair symbols. Once a host access has waited 8 cycles for its
+RAM, the input stage holds ``fft_ready`` low for one cycle, decided a cycle
+ahead, and issues no pair in the cycle before, so the RAM is idle in the cycle
+with ``fft_ready`` low and the access is performed in it. This never happens
+while no host access waits. :doc:`interface` (Waiting for a RAM) gives the
+rule at the ports.
 
 Floorplan
 ---------
