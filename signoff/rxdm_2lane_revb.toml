@@ -78,3 +78,8 @@ extra_rules = false
 start = "build/rxdm_2lane/final.def"
 keep = ["ports", "pin_order"]
 
+
+# die area of the narrower outline, 1,996.80 x 1,719.90 um
+[[goal]]
+figure = "die_area_um2"
+max = 3434300
