@@ -33,6 +33,16 @@ foreach name $::spare_cells {
     }
 }
 
+# Each port sees only its own buffer. The repair after the tree once moved a synchronizer's
+# input onto rst_core_n beside a new buffer, so the nets between the ports and their buffers
+# are left alone from here on. The clock ports are the tree's.
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {[$net getSigType] eq "SIGNAL" && [$term getName] ni {clk_core clk_host}} {
+        $net setDoNotTouch 1
+    }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_design_area
