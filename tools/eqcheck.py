@@ -64,6 +64,7 @@ def main():
     parser.add_argument("--design", default="design.json", help="design description with the RTL")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock limit in seconds")
+    parser.add_argument("--golden", help="synthesized netlist to compare with, register by register, in place of the RTL")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -77,6 +78,31 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(inputs)
 
+    drop_scan_output(args.netlist, os.path.join(inputs, "net.v"), top)
+    clocks = [clock["port"] for clock in design["clocks"]]
+    if args.golden:
+        # A netlist of the same synthesis keeps every register's name, so the two are compared
+        # register by register. The spare cells drive nothing and are taken out of the copy.
+        drop_scan_output(args.golden, os.path.join(inputs, "golden.v"), top)
+        drop_spares(os.path.join(inputs, "net.v"))
+        job = [
+            "input_paths:",
+            "  - ['in/golden.v']",
+            "  - ['in/net.v']",
+            f"verilog_design1_top: '{top}'",
+            f"verilog_design2_top: '{top}'",
+            "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
+            "registers: paired",
+            "clock: [" + ", ".join(f"'{clock}'" for clock in clocks) + "]",
+            "control_rule: off",
+            "constants: {scan_en: 0}",
+            f"threads: {args.threads}",
+            f"budget_wall_s: {args.budget}",
+            "report_json: report.json",
+            "log_file: eqcheck.log",
+        ]
+        run_job(work, job)
+
     reference = [
         "gatesyn", "ref", "--top", top, "--remove-port", SCAN_OUTPUT,
         "--findings", os.path.join(inputs, "findings.txt"),
@@ -85,11 +111,8 @@ def main():
     for lib in libs:
         reference += ["--lib", lib]
     subprocess.run(reference + rtl, check=True)
-
-    drop_scan_output(args.netlist, os.path.join(inputs, "net.v"), top)
     findings = os.path.join(inputs, "findings.txt")
 
-    clocks = [clock["port"] for clock in design["clocks"]]
     job = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -115,6 +138,17 @@ def main():
     if args.hints:
         shutil.copytree(args.hints, os.path.join(inputs, "stages"))
         job.append("hints: ['in/stages']")
+    run_job(work, job)
+
+
+def drop_spares(path):
+    text = open(path).read()
+    text, count = re.subn(r"^\s*\S+\s+\\?spare_g\d+_\S+\s*\(.*?\);\n", "", text, flags=re.S | re.M)
+    print(f"eqcheck: {count} spare cells taken out of the candidate")
+    open(path, "w").write(text)
+
+
+def run_job(work, job):
     with open(os.path.join(work, "job.yaml"), "w") as stream:
         stream.write("\n".join(job) + "\n")
 

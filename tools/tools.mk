@@ -26,6 +26,10 @@ equiv_run = python3 tools/eqcheck.py $(1) --work $(2) --hints $(3) --threads $(E
   $(if $(5),--design $(5)) \
   > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; tail -n 1 $(4)
 
+# $(call equiv_golden_run,NETLIST,WORK_FOLDER,GOLDEN_NETLIST,LOG,DESIGN_JSON): the same against a synthesized netlist,
+# register by register
+equiv_golden_run = python3 tools/eqcheck.py $(1) --work $(2) --golden $(3) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) \
+  --design $(5) > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; tail -n 1 $(4)
 
 # synthesis of a metal-only change onto the given spare-cell types
 # $(call spare_synth_run,NETLIST,TOP,CELLS,RTL_FILES,LOG)
