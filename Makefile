@@ -181,7 +181,12 @@ early: $(BUILD)/place.odb
 # Equivalence of the placed netlist, with scan chains stitched, against the RTL
 equiv: $(BUILD)/place.odb
 	@mkdir -p $(LOGS)
-	$(call equiv_run,$(BUILD)/place.v,build/equiv/$(if $(PART),$(PART)_)$(REV),$(SYNTH_DIR)/stages,$(LOGS)/equiv.log,$(if $(PART),$(PART_DESIGN)))
+ifeq ($(PART),)
+	$(call equiv_run,$(BUILD)/place.v,build/equiv/$(REV),$(SYNTH_DIR)/stages,$(LOGS)/equiv.log)
+else
+	$(MAKE) part-synth-equiv
+	$(call equiv_golden_run,$(BUILD)/place.v,build/equiv/$(notdir $(BUILD))_place,$(SYNTH_NETLIST),$(LOGS)/equiv.log,$(PART_DESIGN))
+endif
 
 # Continuous integration, through global placement of revision A
 ci:

@@ -57,11 +57,17 @@ PART_CHECK_VARS = RTL="$(RTL)" XCHECK_NETLIST=$(SYNTH_NETLIST) BENCH_FILES=$(PAR
   PINS_A=build/rxdm_2lane/final.def PINS_B=build/rxdm_2lane_revb/final.def \
   RULE_DESIGN=$(PART_DESIGN) RULE_RTL="$(RTL)" RULE_SRC=$(PART_SRC) RULE_CHECKS=$(PART_CHECKS)
 
-# Equivalence of the routed netlist, scan held off, against the part's RTL
-.PHONY: part-equiv part-picture part-signoff
-part-equiv:
+# Equivalence of the routed netlist with the part's RTL, scan held off, in two steps: the
+# synthesized netlist against the RTL from the resets, then the routed netlist against the
+# synthesized one register by register. The direct proof ran out of its time on the lanes.
+.PHONY: part-synth-equiv part-equiv part-picture part-signoff
+part-synth-equiv: $(SYNTH_NETLIST)
+	@mkdir -p $(PART_DIR)/logs
+	$(call equiv_run,$(SYNTH_NETLIST),build/equiv/2lane_synth,$(SYNTH_DIR)/stages,$(PART_DIR)/logs/synth_equiv.log,$(PART_DESIGN))
+
+part-equiv: part-synth-equiv
 	@mkdir -p $(LOGS)
-	$(call equiv_run,$(BUILD)/final.v,build/equiv/$(notdir $(BUILD)),$(SYNTH_DIR)/stages,$(LOGS)/equiv.log,$(PART_DESIGN))
+	$(call equiv_golden_run,$(BUILD)/final.v,build/equiv/$(notdir $(BUILD)),$(SYNTH_NETLIST),$(LOGS)/equiv.log,$(PART_DESIGN))
 
 # Picture of the layout with the spare groups
 part-picture:
