@@ -14,6 +14,36 @@ rxdm,setup_slack_ns,0.956923
 rxdm,synth_cells,30576
 rxdm,timed_endpoints,28032
 rxdm,wire_length_um,2.31139e+06
+rxdm_2lane,bench_fc_to_payload_cycles,1
+rxdm_2lane,bench_symbol_cycles,1024
+rxdm_2lane,cell_area_um2,901969
+rxdm_2lane,core_area_um2,3.75642e+06
+rxdm_2lane,die_area_um2,3.84129e+06
+rxdm_2lane,excepted_endpoints,2438
+rxdm_2lane,exceptions,16
+rxdm_2lane,hold_slack_ns,0.082326
+rxdm_2lane,max_delays_ns,8.5
+rxdm_2lane,period_ns,8.51
+rxdm_2lane,power_mw,29.571
+rxdm_2lane,setup_slack_ns,0.732683
+rxdm_2lane,synth_cells,41317
+rxdm_2lane,timed_endpoints,32172
+rxdm_2lane,wire_length_um,2.96772e+06
+rxdm_2lane_revb,bench_fc_to_payload_cycles,1
+rxdm_2lane_revb,bench_symbol_cycles,1024
+rxdm_2lane_revb,cell_area_um2,909336
+rxdm_2lane_revb,core_area_um2,3.35479e+06
+rxdm_2lane_revb,die_area_um2,3.4343e+06
+rxdm_2lane_revb,excepted_endpoints,2438
+rxdm_2lane_revb,exceptions,16
+rxdm_2lane_revb,hold_slack_ns,0.078837
+rxdm_2lane_revb,max_delays_ns,8.5
+rxdm_2lane_revb,period_ns,8.51
+rxdm_2lane_revb,power_mw,29.8082
+rxdm_2lane_revb,setup_slack_ns,0.938127
+rxdm_2lane_revb,synth_cells,41317
+rxdm_2lane_revb,timed_endpoints,32172
+rxdm_2lane_revb,wire_length_um,3.00164e+06
 rxdm_eco1,bench_fc_to_payload_cycles,1
 rxdm_eco1,bench_symbol_lane_cycles,2047
 rxdm_eco1,cell_area_um2,709118
