@@ -434,3 +434,79 @@ The spares of release 1.2 and the metal-only change of release 1.3
      - The views of release 1.2 wait for the copy (commit a3aa45d).
      - the clean-build run of ``runs/10_release_1_3.rst``, which stopped on
        the missing copy before the fix and passed after it
+
+Two-lane part
+-------------
+
+The two-lane part of release 2.0 (:doc:`spec`, Two-lane part) was reviewed
+against the requirements and its plan in the same way, before its patch and
+floorplan were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - With ``LAST_PAIR`` = 0 and a long frame of one-pair payload symbols
+       at one pair per cycle, every pair reads estimate bank 0 and its
+       tone-map word in every cycle, and the datapath goes first, so a host
+       read of 0x2000 or of the frame's map waits for the frame's end.
+     - serious
+     - After 8 cycles of waiting the register file raises a pause for one
+       cycle, in which the input stage issues no pair and loads
+       ``fft_ready`` low. In the cycle after, ``fft_ready`` is low, the RAM
+       is idle and the access is granted (:doc:`interface`, Waiting for a
+       RAM). Run ``collide``'s failure under the one-lane
+       bench was a mark placed for the one-lane rate, not this case.
+     - ``host`` with case ``host_wait`` (640 one-pair symbols with reads of
+       bank 0 and of the map; every acknowledge within 6 ``clk_host`` and
+       14 ``clk_core`` cycles); ``collide`` with ``held_traffic_2_0``; the
+       workload still at 1,024 cycles
+   * - T2
+     - The locked ``cells`` of 84,000 allows 126,000 at synthesis.
+     - minor
+     - Not changed, as for R9: the ceiling is twice the estimate and holds
+       against synthesis settings. The part is held by its own first count
+       per unit.
+     - ``runs/11_two_lane_first.rst`` (41,576 cells); sign-off's ``size``
+       and ``record`` checks
+   * - T3
+     - The part must ship in revisions A and B like the one-lane part,
+       with B from A's frozen netlist and A's north, south and west pins
+       and every macro west of B's east edge less 40 um.
+     - serious
+     - Revision A at 49% and B at 55%, B from A's netlist, the floorplan
+       script stopping on a macro or pin east of B's limit.
+     - sign-off of both revisions with ``[frozen]`` ports and pin order;
+       ``make pins``; the floorplan check of both
+   * - T4
+     - The two lanes are about 20,800 cells, and under the 785 um-wide
+       estimate banks with the input stage and estimator the channel would
+       run at 78% to 100%.
+     - serious
+     - The lanes are not tied to the banks: only the input stage and the
+       estimator sit under them, the lanes lie east of them under the
+       robust buffers, and the packer at the east end. The inner window
+       between the banks and the robust buffers is 140 um on the part.
+     - channel density after placement 15% to 57% (A) and 27% to 57% (B);
+       global-route overflow of the first pass and the window change
+       (``runs/11_two_lane_first.rst``)
+   * - T5
+     - Lesser points: the count on the part's own source, FC pins between
+       ``u_tmap_ram0`` and the keep-out, the throughput figure over the
+       worst copy alignment, distinct hand-off cells, cycle figures for two
+       lanes, and payload pairs offered while ``fc_ready`` holds their
+       frame-control word back.
+     - minor
+     - Taken: the part's own count; the pin windows of ``rxdm``; case
+       ``robust_worst`` in the workload; the cell ``rxdm_2lane``; the
+       interface document's figures per part; the specification's text on
+       pairs offered while ``fc_ready`` is low. The chip's share of the IR
+       limit stays an integration item.
+     - ``runs/11_two_lane_first.rst``; ``workload``; the view check
+       (cell name); sign-off of both revisions

@@ -396,6 +396,78 @@ wire capacitance of ``clk_core`` that every session read was 9.466, 8.452
 and 7.438 fF (revision A) and 9.150, 8.170 and 7.190 fF (revision B) at the
 slow, typical and fast corners, the same on both releases.
 
+Two-lane part
+-------------
+
+``rxdm_2lane`` (release 2.0) is a second hard block for the same slot. It has
+the ports, pin names, widths, clocks, resets, modes, port budgets, register
+map and supply scheme of ``rxdm``, so the chip's netlist changes only in the
+cell name. It differs from ``rxdm`` in these points:
+
+* It takes one carrier pair in every cycle of a symbol, so a 2,048-carrier
+  symbol clears in 1,024 cycles and the packer can send a 144-bit beat in
+  every cycle. The decoder must take ``sb_valid`` at that rate to keep it.
+* ``RELEASE`` reads ``0x00000020``.
+* ``fft_ready`` can fall for one cycle while a host access waits for a
+  tone-map or estimate RAM (:doc:`interface`, Waiting for a RAM). An
+  access to a RAM is acknowledged within 6 ``clk_host`` and 14 ``clk_core``
+  cycles of the edge that samples ``host_req``.
+* The outline, the keep-out position and the pin coordinates are its own.
+
+.. list-table:: Outline and keep-out of the two-lane part
+   :header-rows: 1
+
+   * - item
+     - revision A
+     - revision B
+   * - die
+     - 2,233.44 x 1,719.90 um
+     - 1,996.80 x 1,719.90 um
+   * - keep-out
+     - x 744.48 to 1,023.84 um, 279.36 um deep from the north edge
+     - the same
+   * - TopMetal1 supply straps (VDD, VSS)
+     - 18, 19
+     - see the view check of B
+
+.. list-table:: Pin windows of the two-lane part, revision A
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - pitch
+     - window
+   * - west
+     - 62
+     - Metal3
+     - 4.62 um
+     - y 464.52 to 746.34
+   * - east
+     - 152
+     - Metal3
+     - 4.20 um
+     - y 288.12 to 922.32
+   * - north
+     - 20
+     - Metal2 and Metal4, alternating
+     - 4.80 um
+     - x 540.00 to 631.20
+   * - south
+     - 107
+     - Metal2 and Metal4, alternating
+     - 0.96 um
+     - x 814.08 to 915.84
+
+Revision B keeps every north, south and west pin of A and moves the east pins
+by -236.64 um with the edge. ``make PART=2lane REV=A views`` and ``REV=B``
+write the views into ``build/rxdm_2lane/views`` and
+``build/rxdm_2lane_revb/views``, with the same files as above under the
+names ``rxdm_2lane_func.sdc``, ``rxdm_2lane_slow.spef``,
+``rxdm_2lane_a_func_slow.lib`` and so on, and run the same view check. The
+part's netlist is flat, as ``rxdm``'s is, so the two can stand in one chip
+library although some of their RTL modules share a name and differ.
+
 What is not done or not checked
 -------------------------------
 

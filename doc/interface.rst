@@ -179,8 +179,8 @@ At the ports of the two-lane part a tone-map or estimate access raises
 ``host_ack`` at most 6 ``clk_host`` cycles plus 14 ``clk_core`` cycles (12 of
 waiting and 2 for the read data) after the ``clk_host`` edge that first samples
 ``host_req``, unless a reset falls inside the access. The testbench checks this
-for every RAM access. In the ``host`` run of sign-off run
-``build/signoff/bench2`` the longest took 200 ns against the limit of 239.1 ns,
+for every RAM access. In the ``host`` run of
+the sign-off of release 2.0, revision A (``runs/12_release_2_0.rst``) the longest took 200 ns against the limit of 239.1 ns,
 with the access reading bank 0 during a frame of one-pair symbols.
 
 Register map
@@ -324,7 +324,7 @@ finish a preamble symbol before it waits for an FC word to be accepted. An
 FFT that holds a preamble symbol until ``fc_ready`` rises stops the block.
 In the ``collide`` run none of six FC words offered during such a pause was
 accepted before the FFT resumed, in the one-lane part and in the two-lane
-part (sign-off run ``build/signoff/bench2``).
+part (the bench check of release 2.0's sign-off, ``runs/12_release_2_0.rst``).
 
 From release 1.3 a write that drops a held value sets ``ERR_REPLACED``
 (``STATUS`` bit 4). This happens for a write while a value is held, and for a
@@ -367,7 +367,7 @@ output credit, and the wait grows by that time.
 
 The two-lane part issues a pair in every cycle, so the pairs ahead of the
 frame's last pair leave the queue twice as fast, and the rules above hold
-unchanged. In the ``collide`` run of sign-off run ``build/signoff/bench2`` a
+unchanged. In the ``collide`` run of release 2.0's sign-off (``runs/12_release_2_0.rst``) a
 value held over a 2,048-carrier frame waited for the preamble after it, whose
 last pair came 1,024 cycles (``LAST_PAIR + 1``) after the frame's last pair.
 

@@ -1,6 +1,92 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the two-lane part ``rxdm_2lane``, a second hard block for the
+same slot as ``rxdm``. It has release 1.3's function at the full rate of the
+specification, one carrier pair in every cycle of a symbol, with
+``RELEASE`` reading 0x00000020 and a bound on the host's wait for a RAM
+(:doc:`spec`, Two-lane part). Its sources are release 1.3's with the part's
+patch, ``two_lane/rxdm_2lane.patch``, which ``make PART=2lane`` applies to a
+copy. The part was synthesized, laid out and signed off from its own netlist
+in revisions A and B; the one-lane releases are unchanged.
+
+Release 2.0 is commit 85f0b9e. Both revisions gave ``SIGNOFF PASS`` (29
+checks on A, 30 on B with ``[frozen]`` ports and pin order against A), first
+in the working build and then in a fresh clone that built them from an empty
+build folder (``runs/12_release_2_0.rst``). Every figure below comes from the
+sign-off runs of that record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup slack, slow corner
+     - +0.733 ns
+     - +0.938 ns
+   * - hold slack, fast corner
+     - +0.082 ns
+     - +0.079 ns
+   * - scan shift setup, slow corner
+     - +3.109 ns
+     - +2.496 ns
+   * - ``symbol_cycles``, ``fc_to_payload_cycles``
+     - 1,024, 1
+     - same netlist
+   * - cells at synthesis, placed cells
+     - 41,317, 56,874
+     - 41,317, 57,490
+   * - die
+     - 2,233.44 x 1,719.90 um
+     - 1,996.80 x 1,719.90 um
+   * - utilization by sign-off; by the floorplan check without spares
+     - 48.51%; 49.26%
+     - 54.54%; 55.51%
+   * - spare groups, share of the logic area, farthest flop
+     - 48 groups, 1.46%, 199.8 um
+     - 48 groups, 1.46%, 199.0 um
+   * - static IR drop
+     - 0.077%
+     - 0.074%
+   * - power, workload
+     - 29.57 mW
+     - 29.81 mW
+
+The hand-off of each revision is its views folder
+(``build/rxdm_2lane/views`` and ``build/rxdm_2lane_revb/views``): GDS, LEF
+abstract, routed netlist, DEF, SPEF of the slow, typical and fast corners,
+SDC of each mode and the timing models of the cell ``rxdm_2lane``
+(:doc:`integration`, Two-lane part).
+
+The project's own checks on both layouts: the floorplan, keep-out and
+utilization check; the spares against their plan; the scan shift through
+all nine chains; the four-state reset check on the part's RTL and its
+netlist; the robust-buffer read check and the ``LAST_PAIR`` rule check with
+the part's bench; the clock report at both corners; the equivalence of each
+routed netlist with the part's RTL, in two steps (the synthesized netlist
+against the RTL, then the routed netlist against the synthesized one
+register by register); the pin comparison of B against A; and the view
+check. Each check's run on a broken input failed as it should.
+
+Open items of the release:
+
+* One mutant survives, as in the one-lane part: the hold value of one
+  read-data bit of a robust buffer wrapper, which no port shows; ``make
+  read-check`` holds the rule that makes it harmless.
+* A direct proof of the routed netlist against the RTL ran out of its 600 s
+  on the lanes, so the equivalence is shown in the two steps above.
+* The kit's extra DRC rules were not run on the part.
+* The part's spare groups take 1.46% of the logic area, above the 1% of
+  release 1.2's rule, because each holds four NAND2 and four NOR2.
+* The part's RTL modules ``rxdm_regs``, ``rxdm_input`` and ``rxdm_tmap``
+  differ from the one-lane modules of the same names. The hand-off netlists
+  are flat, so this matters only to a simulation that compiles both parts'
+  RTL together.
+
 Release 1.3
 -----------
 

@@ -519,7 +519,7 @@ one-carrier notch moves every later pair across a word boundary, and the copy
 length is chosen so that one pair adds into the last sum word of one copy,
 which it straddles, and into word 0 of the next, three sum words in one cycle.
 
-.. list-table:: Workload figures of sign-off run ``build/signoff/bench2``
+.. list-table:: Workload figures of release 2.0's sign-off of revision A (``runs/12_release_2_0.rst``)
    :header-rows: 1
 
    * - figure
@@ -655,6 +655,62 @@ groups of thirteen gates and a scan flop with their own tie cells, on a
 180 um checkerboard over the rows, so that every flop has a group within
 200 um (:doc:`eco`, Spare cells). They take about 1% of the standard-cell
 area and leave the utilization targets above to the logic.
+
+Floorplan of the two-lane part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rxdm_2lane`` keeps the topology above and runs the same floorplan script,
+with the settings of ``flow/rxdm_2lane.tcl``. The die is sized the same way
+with 14% in place of 12%, since the part's spare groups are placed with the
+design before the clock tree and add about 1.5% of the logic area. For the
+part's frozen netlist (41,325 cells, 772,682 um2 of cells with scan flops)
+this gives a revision A die of 2,233.44 x 1,719.90 um (3.841 mm2, aspect
+1.30) and a 279.36 um keep-out at x 744.48 to 1,023.84 on the north edge.
+Revision B is 1,996.80 um wide, 236.64 um narrower.
+
+The two lanes hold about 20,000 cells, so they cannot sit in the stretch of
+channel under the 785 um-wide estimate banks beside the input stage and the
+estimator. Nothing ties them there: the estimate word crosses from the banks'
+output registers through one more register stage in the input stage
+(``d_h``), and the placer puts the lanes side by side east of the banks, under
+the robust buffers, with the combiner by the robust buffers and the packer at
+the east end by the soft-bit pins. The channel is 668 um high, against 573 um
+on ``rxdm``. The window between the estimate banks and the robust buffers,
+which carries the register port's wires and the tone-map and frame-control
+wires between the north half and the channel, is 140 um wide on the part, so
+``u_robust_ram0`` and ``u_robust_ram1`` span x 934.56 to 1,620.05. The first
+global routes showed most of their overflow in a 100 um window
+(``runs/11_two_lane_first.rst``).
+
+.. list-table:: Macro rows of the two-lane part, revision A
+   :header-rows: 1
+
+   * - row
+     - y (um)
+     - contents
+   * - south row
+     - 11.3 to 231.1
+     - ``u_chest_ram0`` (x 10 to 795) and ``u_robust_ram0`` (x 935 to
+       1,620), with the 140 um south pin window between them
+   * - datapath channel
+     - 271.1 to 939.0
+     - input stage and estimator under the banks, lanes and combiner
+       under the robust buffers, packer to the east
+   * - inner row
+     - 979.0 to 1,198.8
+     - ``u_chest_ram1`` and ``u_robust_ram1``
+   * - upper inner row
+     - 1,220.9 to 1,412.3
+     - ``u_tmap_ram2`` (x 10 to 427) and ``u_tmap_ram3`` (x 1,024 to 1,440)
+   * - north row
+     - 1,515.8 to 1,707.1
+     - ``u_tmap_ram0`` and ``u_tmap_ram1``, with the FC pins between
+       ``u_tmap_ram0`` and the keep-out
+
+The spare groups follow the rules of release 1.2 with a new mix: the
+metal-only change of release 1.3 took about ten NAND2 and ten NOR2 and had to
+spread over eight groups on revision A, so a group of the part has four of
+each beside the other gates and the flop (18 cells and six tie cells).
 
 Power grid
 ----------

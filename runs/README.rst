@@ -250,3 +250,43 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - 0
      - unchanged
      - ``10_release_1_3.rst``
+   * - two-lane part, first synthesis and count per unit
+     - 9890e94, count by ``make PART=2lane part-units``
+     - synthesis
+     - +0.094 (estimate), -1.13 (ideal clocks)
+     -
+     -
+     -
+     -
+     - 41,576 cells by unit
+     - ``11_two_lane_first.rst``
+   * - two-lane part, first layouts of A and B, inner window 100 um
+     - 0abc769
+     - routed; sign-off of A passed every layout item
+     - +0.77, +0.79 (router)
+     - 0
+     - +0.09 (router)
+     - 164 and 595 gcells at the first global route, 0 after
+     - 0
+     - 911,536 (A)
+     - ``11_two_lane_first.rst``
+   * - two-lane part, inner window 140 um
+     - c904420
+     - routed
+     - +0.80, +0.71 (router)
+     - 0
+     - +0.10 (router)
+     - 32 and 313 gcells at the first global route, 0 after
+     - 0
+     -
+     - ``11_two_lane_first.rst``
+   * - release 2.0, sign-off of both revisions in the working build
+     - f977ca8, recorded in 67a3002
+     - ``SIGNOFF PASS`` for ``rxdm_2lane`` and ``rxdm_2lane_revb``
+     - +0.733, +0.938
+     - 0
+     - +0.082, +0.079
+     - 0
+     - 0
+     - 902,090 (A)
+     - ``12_release_2_0.rst``
