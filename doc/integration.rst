@@ -428,7 +428,7 @@ cell name. It differs from ``rxdm`` in these points:
      - the same
    * - TopMetal1 supply straps (VDD, VSS)
      - 18, 19
-     - see the view check of B
+     - 16, 17
 
 .. list-table:: Pin windows of the two-lane part, revision A
    :header-rows: 1

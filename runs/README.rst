@@ -290,3 +290,15 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - 0
      - 902,090 (A)
      - ``12_release_2_0.rst``
+   * - release 2.0, clean clone: both layouts built from an empty build
+       folder, then ``make signoff-2lane``
+     - f977ca8 for the build, 85f0b9e for sign-off and own checks
+     - ``SIGNOFF PASS`` for both revisions, every own check passed;
+       2,595 s and 5,106 s; final DEFs as in the working build
+     - +0.733, +0.938
+     - 0
+     - +0.082, +0.079
+     - 0
+     - 0
+     - 901,969 (A)
+     - ``12_release_2_0.rst``
