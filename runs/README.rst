@@ -288,7 +288,7 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - +0.082, +0.079
      - 0
      - 0
-     - 902,090 (A)
+     - 901,969 (A)
      - ``12_release_2_0.rst``
    * - release 2.0, clean clone: both layouts built from an empty build
        folder, then ``make signoff-2lane``
