@@ -1,8 +1,10 @@
 Nairobi-RXDM interface
 ======================
 
-This page gives what is seen at the ports of ``rxdm`` and through its
-register port, for ``LANES = 2``. The function behind it is in :doc:`spec`.
+This page gives what is seen at the ports and through the register port of
+both parts, ``rxdm`` with one lane and ``rxdm_2lane`` with two. They have the
+same ports and registers, and where their cycle figures differ the text names
+the part. The function behind it is in :doc:`spec`.
 
 Ports
 -----
