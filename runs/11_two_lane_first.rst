@@ -151,4 +151,4 @@ of ``held_traffic.stim``::
     fail run/test=collide: BENCH FAIL collide: a background access was not acknowledged by line 1449 of held_traffic.stim (core cycle 88359)
 
 Both belong to the part's function and bench, which its own cases and the
-host bound settle (``12_two_lane_signoff.rst``).
+host bound settle (``12_release_2_0.rst``).
