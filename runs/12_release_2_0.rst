@@ -184,11 +184,12 @@ repair moved the flops that the plan had at up to 198.5 um). The picture
 build's.
 
 The one-lane line was rebuilt in another fresh clone, of commit e9d14ee, by
-``make signoff-1lane`` (which gave ``SIGNOFF PASS`` on the six layouts of releases 1.0 to 1.2
-with their own checks passing; the sign-off of release 1.3's two layouts had
-not finished when this record was committed). Every final DEF of its eight
-layouts is byte-identical to the clean run of release 1.3
-(``10_release_1_3.rst``). The commits after e9d14ee change no input of a
+``make signoff-1lane``: exit 0 after 17,143 s, ``SIGNOFF PASS`` on all
+eight layouts of releases 1.0 to 1.3 with record 17 of 17 on each, and every
+own check passing, its runs on broken inputs failing as they must. Every
+final DEF of the eight layouts is byte-identical to the clean run of release
+1.3 (``10_release_1_3.rst``). The run took longer than that one's 14,112 s
+because the part's runs shared the machine. The commits after e9d14ee change no input of a
 one-lane stage: they add the part's settings, stage and checks, a count per
 unit that synthesis runs only when asked, and a second mode of the
 equivalence wrapper. ``make ci`` of 85f0b9e in a clean clone, which runs the

@@ -302,3 +302,14 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - 0
      - 901,969 (A)
      - ``12_release_2_0.rst``
+   * - releases 1.0 to 1.3, ``make signoff-1lane`` in a clean clone
+     - e9d14ee
+     - ``SIGNOFF PASS`` for all eight layouts, own checks passed, 17,143 s;
+       every final DEF as in release 1.3's clean run
+     - +0.945, +0.329
+     - 0
+     - +0.100, +0.101
+     - 0
+     - 0
+     - unchanged
+     - ``12_release_2_0.rst``
