@@ -64,7 +64,7 @@ export SDC_SHIFT := $(CURDIR)/$(SHIFT_SDC)
 export THREADS := $(PNR_THREADS)
 export NETLIST := $(CURDIR)/$(SYNTH_NETLIST)
 
-.PHONY: all synth floorplan pdn place cts route eco final views signoff signoff-1lane signoff-2lane release-signoff floorplan-check floorplan-check-bad bench early ci equiv clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final views extra-drc signoff signoff-1lane signoff-2lane release-signoff floorplan-check floorplan-check-bad bench early ci equiv clean FORCE
 all: final
 
 # Content stamps
@@ -146,6 +146,16 @@ floorplan-check-bad:
 	! python3 scripts/check_floorplan.py --revision $(REV) --chains $(BUILD)/scan_chains.json \
 	  $(if $(filter B,$(REV)),--reference $(REFERENCE_DEF)) $(FLOORPLAN_BAD)/final.def > $(FLOORPLAN_BAD)/result.txt
 	grep '^MISS  routing blockage on Metal3 over the keep-out' $(FLOORPLAN_BAD)/result.txt
+
+# The kit's extra DRC rules, which routine sign-off leaves out, on a copy of the configuration
+# without that setting. They run on one core for two hours or more.
+EXTRA_DRC := build/extra_drc
+
+extra-drc:
+	@mkdir -p $(EXTRA_DRC)
+	sed '/^extra_rules = false$$/d' $(CONFIG) > $(EXTRA_DRC)/$(notdir $(CONFIG))
+	! grep -q extra_rules $(EXTRA_DRC)/$(notdir $(CONFIG))
+	signoff run $(EXTRA_DRC)/$(notdir $(CONFIG)) --only drc --out $(EXTRA_DRC)/out_$(notdir $(BUILD)) -j 1
 
 # The one-lane line and the two-lane part
 signoff:

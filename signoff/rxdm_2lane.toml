@@ -70,9 +70,3 @@ workload = "test=workload"
 # 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
-
-# Outline of revision A at 49% utilization, 2,233.44 x 1,719.90 um, fixed at the part's RTL freeze.
-# Revision B's own configuration holds its narrower outline.
-[[goal]]
-figure = "die_area_um2"
-max = 3841300
