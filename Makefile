@@ -13,16 +13,17 @@ ifeq ($(filter A B,$(REV)),)
 endif
 
 # PART=2lane builds the two-lane part, rxdm_2lane, from its own patched copy of the release 1.3
-# sources (two_lane/two_lane.mk). Without it the one-lane part rxdm is built.
+# sources (two_lane/two_lane.mk), and PART=2lane_power its release 2.1. Without it the one-lane
+# part rxdm is built.
 PART ?=
 ifeq ($(PART),)
   TOP := rxdm
-else ifeq ($(PART),2lane)
+else ifneq ($(filter 2lane 2lane_power,$(PART)),)
   TOP := rxdm_2lane
 else
-  $(error PART must be empty or 2lane)
+  $(error PART must be empty, 2lane or 2lane_power)
 endif
-BUILD := build/$(TOP)$(if $(filter B,$(REV)),_revb)
+BUILD := build/$(TOP)$(if $(filter B,$(REV)),_revb)$(if $(filter 2lane_power,$(PART)),_power)
 CONFIG := signoff/$(notdir $(BUILD)).toml
 
 # Each later release starts from revision REV's routed database of the one before: the
@@ -64,7 +65,7 @@ export SDC_SHIFT := $(CURDIR)/$(SHIFT_SDC)
 export THREADS := $(PNR_THREADS)
 export NETLIST := $(CURDIR)/$(SYNTH_NETLIST)
 
-.PHONY: all synth floorplan pdn place cts route eco final views extra-drc signoff signoff-1lane signoff-2lane release-signoff floorplan-check floorplan-check-bad bench early ci equiv clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final views extra-drc signoff signoff-1lane signoff-2lane signoff-2lane-power release-signoff floorplan-check floorplan-check-bad bench early ci equiv clean FORCE
 all: final
 
 # Content stamps
@@ -90,6 +91,14 @@ synth: $(SYNTH_NETLIST)
 
 # Layout stages
 FLOW_COMMON := flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC) $(if $(PART),flow/rxdm_2lane.tcl)
+
+# Settings of a later release of the part, read after the part's own
+ifeq ($(PART),2lane_power)
+FLOW_COMMON += flow/rxdm_2lane_power.tcl
+export PART_SETTINGS := $(CURDIR)/flow/rxdm_2lane_power.tcl
+else
+unexport PART_SETTINGS
+endif
 
 # $(call stage,NAME,INPUTS)
 define stage
@@ -161,9 +170,13 @@ extra-drc:
 signoff:
 	$(MAKE) signoff-1lane
 	$(MAKE) signoff-2lane
+	$(MAKE) signoff-2lane-power
 
 signoff-2lane:
 	$(MAKE) PART=2lane part-signoff
+
+signoff-2lane-power:
+	$(MAKE) PART=2lane_power part-signoff
 
 # Release 1.0 first, then the functional ECO on its databases (1.1), the spare cells (1.2) and the
 # metal-only change on them (1.3)

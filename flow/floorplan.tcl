@@ -43,17 +43,23 @@ puts [format "Cell area %.0f um2 with scan flops, macro area %.0f um2" $cell_are
 
 # Revision A die at the aspect ratio, solved for the core less the keep-out.
 # The keep-out is a square of side W/8 from the north die edge, so it takes
-# W/8 * (W/8 - margin) of the core.
+# W/8 * (W/8 - margin) of the core. A release that keeps an earlier outline
+# gives revision A's die in frozen_die_a instead.
 set margin_x $core_margin
 set margin_y [snap_up $core_margin $row_height]
-set need [expr {($cell_area * $area_allowance + $macro_area) / [dict get $utilization A]}]
-set k $keepout_side_fraction
-set a [expr {1.0 / $aspect_ratio - $k * $k}]
-set b [expr {-2.0 * $margin_y - 2.0 * $margin_x / $aspect_ratio + $k * $margin_y}]
-set c [expr {4.0 * $margin_x * $margin_y - $need}]
-set width_estimate [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width_a [snap_up [expr {$width_estimate - 2.0 * $margin_x}] $track_pitch_x]
-set core_height [snap_up [expr {$width_estimate / $aspect_ratio - 2.0 * $margin_y}] $row_height]
+if {[info exists frozen_die_a]} {
+    set core_width_a [expr {[lindex $frozen_die_a 0] - 2.0 * $margin_x}]
+    set core_height [expr {[lindex $frozen_die_a 1] - 2.0 * $margin_y}]
+} else {
+    set need [expr {($cell_area * $area_allowance + $macro_area) / [dict get $utilization A]}]
+    set k $keepout_side_fraction
+    set a [expr {1.0 / $aspect_ratio - $k * $k}]
+    set b [expr {-2.0 * $margin_y - 2.0 * $margin_x / $aspect_ratio + $k * $margin_y}]
+    set c [expr {4.0 * $margin_x * $margin_y - $need}]
+    set width_estimate [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+    set core_width_a [snap_up [expr {$width_estimate - 2.0 * $margin_x}] $track_pitch_x]
+    set core_height [snap_up [expr {$width_estimate / $aspect_ratio - 2.0 * $margin_y}] $row_height]
+}
 set die_width_a [expr {$core_width_a + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 

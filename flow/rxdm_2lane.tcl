@@ -13,3 +13,8 @@ set area_allowance 1.14
 # the frame-control and tone-map wires between the north rows and the channel. At 100 um its
 # gcells held most of the global-route overflow, so the part, 112 um wider, gives it 140.
 set south_window 140.0
+
+# A later release of the part reads its own settings after these.
+if {[info exists ::env(PART_SETTINGS)]} {
+    source $::env(PART_SETTINGS)
+}

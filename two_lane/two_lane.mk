@@ -1,9 +1,16 @@
-# Two-lane part rxdm_2lane: release 1.3's RTL, bench and model with the part's own patch
+# Two-lane part rxdm_2lane: release 1.3's RTL, bench and model with the part's own patch (release
+# 2.0, PART=2lane), and release 2.1's patches on top of it (PART=2lane_power)
 
-PART_DIR := build/2lane
+PART_DIR := build/$(PART)
 PART_SRC := $(PART_DIR)/src
 PART_DESIGN := $(PART_DIR)/design.json
-PART_PATCHES := eco/last_pair.patch eco/bench_gaps.patch eco/release_1_3.patch two_lane/rxdm_2lane.patch
+RELEASE_2_0_PATCHES := eco/last_pair.patch eco/bench_gaps.patch eco/release_1_3.patch two_lane/rxdm_2lane.patch
+POWER_BENCH_PATCH := two_lane/power_bench.patch
+ifeq ($(PART),2lane)
+PART_PATCHES := $(RELEASE_2_0_PATCHES)
+else
+PART_PATCHES := $(RELEASE_2_0_PATCHES) $(POWER_BENCH_PATCH) two_lane/release_2_1_bench.patch two_lane/rxdm_2lane_power.patch
+endif
 
 # The release's files, and the part's after its patch, which renames the top's file
 RELEASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -15,15 +22,27 @@ SYNTH_DIR := $(PART_DIR)/synth
 SYNTH_DEPS := $(PART_DESIGN)
 SYNTH_STAMPED := $(PART_DESIGN) $(RTL)
 
-$(PART_DIR)/source.inputs: $(PART_PATCHES) $(PART_COPIED) scripts/eco_design.py FORCE
-	$(call stamp,$(PART_PATCHES) $(PART_COPIED) scripts/eco_design.py,)
+# $(call part_source,FOLDER,PATCHES): a copy of the release's files with the patches applied
+define part_source
+$(1)/source.inputs: $(2) $(PART_COPIED) scripts/eco_design.py FORCE
+	$$(call stamp,$(2) $(PART_COPIED) scripts/eco_design.py,)
 
-$(PART_DESIGN): $(PART_DIR)/source.inputs
-	rm -rf $(PART_SRC)
-	mkdir -p $(PART_SRC)
-	cp --parents $(PART_COPIED) $(PART_SRC)/
-	for patch in $(PART_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(PART_SRC) < $$patch; done
-	python3 scripts/eco_design.py $(PART_SRC) $@
+$(1)/design.json: $(1)/source.inputs
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp --parents $(PART_COPIED) $(1)/src/
+	for patch in $(2); do patch -p1 --no-backup-if-mismatch -s -d $(1)/src < $$$$patch; done
+	python3 scripts/eco_design.py $(1)/src $$@
+endef
+
+$(eval $(call part_source,$(PART_DIR),$(PART_PATCHES)))
+
+# Release 2.0 with the bench's measurement marks of release 2.1, to measure 2.0's power by window
+MARKS_DIR := build/2lane_marks
+$(eval $(call part_source,$(MARKS_DIR),$(RELEASE_2_0_PATCHES) $(POWER_BENCH_PATCH)))
+
+.PHONY: marks-source
+marks-source: $(MARKS_DIR)/design.json
 
 .PHONY: part-source
 part-source: $(PART_DESIGN)
@@ -39,7 +58,9 @@ $(BUILD)/spare_cells.tcl: $(BUILD)/spare_plan.inputs
 
 # Project checks on the part's RTL, bench and layouts. The four-state bench and the LAST_PAIR
 # checker name the one-lane top, so the part gets copies that name its own.
-PART_CHECKS := build/checks/2lane
+PART_CHECKS := build/checks/$(PART)
+LAYOUT_A := build/rxdm_2lane$(if $(filter 2lane_power,$(PART)),_power)
+LAYOUT_B := build/rxdm_2lane_revb$(if $(filter 2lane_power,$(PART)),_power)
 SCAN_SPARES := $(BUILD)/spare_plan.json
 
 $(PART_CHECKS)/xcheck_tb.sv: scripts/xcheck_tb.sv
@@ -54,7 +75,7 @@ $(PART_CHECKS)/last_pair_check.sv: scripts/last_pair_check.sv
 
 PART_CHECK_VARS = RTL="$(RTL)" XCHECK_NETLIST=$(SYNTH_NETLIST) BENCH_FILES=$(PART_SRC)/tb/rxdm_tb.sv \
   XCHECK_TB=$(PART_CHECKS)/xcheck_tb.sv RULE_CHECKER=$(PART_CHECKS)/last_pair_check.sv \
-  PINS_A=build/rxdm_2lane/final.def PINS_B=build/rxdm_2lane_revb/final.def \
+  PINS_A=$(LAYOUT_A)/final.def PINS_B=$(LAYOUT_B)/final.def \
   RULE_DESIGN=$(PART_DESIGN) RULE_RTL="$(RTL)" RULE_SRC=$(PART_SRC) RULE_CHECKS=$(PART_CHECKS)
 
 # Equivalence of the routed netlist with the part's RTL, scan held off, in two steps: the
@@ -73,6 +94,7 @@ part-equiv: part-synth-equiv
 part-picture:
 	python3 scripts/spare_png.py $(BUILD)/final.def $(BUILD)/spares.png --plan $(BUILD)/spare_plan.json
 
+ifeq ($(PART),2lane)
 part-signoff:
 	$(MAKE) PART=2lane REV=A views
 	$(MAKE) PART=2lane REV=B views
@@ -82,6 +104,39 @@ part-signoff:
 	$(MAKE) PART=2lane REV=A $(PART_CHECK_VARS) floorplan-check floorplan-check-bad spare-check spare-check-bad \
 	  scan-shift xcheck clock-report pins read-check eco-rule-check part-equiv views-bad part-picture
 	$(MAKE) PART=2lane REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift clock-report part-equiv
+else
+# Release 2.1 keeps release 2.0's outline and pins, which [frozen] compares with 2.0's final DEFs
+part-signoff:
+	$(MAKE) PART=2lane REV=A final
+	$(MAKE) PART=2lane REV=B final
+	$(MAKE) PART=2lane_power REV=A views
+	$(MAKE) PART=2lane_power REV=B views
+	signoff run signoff/rxdm_2lane_power.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rxdm_2lane_revb_power.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) PART=2lane_power $(PART_CHECKS)/xcheck_tb.sv $(PART_CHECKS)/last_pair_check.sv
+	$(MAKE) PART=2lane_power REV=A $(PART_CHECK_VARS) floorplan-check floorplan-check-bad spare-check spare-check-bad \
+	  scan-shift xcheck clock-report pins read-check eco-rule-check part-equiv views-bad part-picture
+	$(MAKE) PART=2lane_power REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift clock-report part-equiv
+	$(MAKE) -j 6 PART=2lane_power power-windows
+endif
+
+# Power by window (full-rate, map loading, idle) of each revision, sign-off's power check alone on
+# each window's configuration. Release 2.0 is measured on the same stimulus as release 2.1.
+WINDOWS := full maps idle
+WINDOW_LAYOUTS := $(notdir $(LAYOUT_A) $(LAYOUT_B))
+WINDOW_OUT := build/signoff/windows
+
+WINDOW_RUNS := $(foreach layout,$(WINDOW_LAYOUTS),$(foreach window,$(WINDOWS),$(WINDOW_OUT)/$(layout)_$(window).txt))
+
+# The six runs are independent: make -j 6 power-windows runs them side by side.
+.PHONY: power-windows
+power-windows: $(WINDOW_RUNS)
+	for run in $(WINDOW_RUNS); do tail -n 1 $$run; done
+
+$(WINDOW_OUT)/%.txt: $(if $(filter 2lane,$(PART)),$(MARKS_DIR)/design.json,$(PART_DESIGN)) FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/windows/$*.toml --only power,ir --out $(WINDOW_OUT)/$* -j 2 > $@.new || { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@
 
 # Cells per unit of the part's RTL, for the size record against the plan
 PART_UNITS := $(PART_DIR)/units
