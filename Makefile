@@ -127,7 +127,7 @@ include eco/eco.mk eco/spare.mk eco/metal1.mk
 final: views
 
 # Sign-off of both revisions, with the project's own checks
-include tools/checks.mk scripts/checks.mk tools/eco_checks.mk scripts/masks.mk scripts/spares.mk
+include tools/checks.mk scripts/checks.mk tools/eco_checks.mk scripts/masks.mk scripts/spares.mk scripts/power.mk
 
 REFERENCE_DEF := build/$(TOP)$(if $(ECO),_$(ECO))/final.def
 
