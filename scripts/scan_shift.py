@@ -66,7 +66,7 @@ def read_netlist(path, top):
     return ports, scan_flops
 
 
-def write_bench(path, top, ports, patterns, cycles):
+def write_bench(path, top, ports, patterns, cycles, dump=None):
     lines = [
         "`timescale 1ns/1ps",
         "module scan_shift_tb;",
@@ -100,8 +100,16 @@ def write_bench(path, top, ports, patterns, cycles):
     for cycle in range(cycles):
         word = "".join(str(patterns[index][cycle]) for index in reversed(range(len(patterns))))
         lines.append(f"    stimulus[{cycle}] = 9'b{word};")
+    lines.append(f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin")
+    if dump:
+        dump_file, dump_from = dump
+        lines += [
+            f"      if (cycle == {dump_from}) begin",
+            f"        $dumpfile(\"{dump_file}\");",
+            "        $dumpvars(1, dut);",
+            "      end",
+        ]
     lines += [
-        f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
         "      scan_in = stimulus[cycle];",
         "      @(posedge clk);",
         "      @(negedge clk);",
@@ -135,6 +143,8 @@ def main():
     parser.add_argument("--compared", type=int, default=200, help="bits compared at each scan output")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--spares", help="spare-cell plan, whose unused flops are on no chain")
+    parser.add_argument("--vcd", help="dump the top's nets to this file over one more shift of the longest chain, "
+                                      "once every chain is full")
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
@@ -163,13 +173,17 @@ def main():
 
     lengths = [chain["length"] for chain in chains]
     cycles = max(lengths) + args.compared
+    dump = None
+    if args.vcd:
+        cycles = max(cycles, 2 * max(lengths))
+        dump = (str(Path(args.vcd).resolve()), max(lengths))
     generator = random.Random(args.seed)
     patterns = [[generator.randint(0, 1) for _ in range(cycles)] for _ in chains]
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     bench = work / "scan_shift_tb.sv"
-    write_bench(bench, args.top, ports, patterns, cycles)
+    write_bench(bench, args.top, ports, patterns, cycles, dump)
     files = work / "files.f"
     files.write_text("\n".join(str(Path(f).resolve()) for f in [args.netlist, *args.models, bench]) + "\n")
 
@@ -189,6 +203,8 @@ def main():
         fail(f"the simulation ended with code {result.returncode} after {len(outputs)} of {cycles} cycles, see {log}")
 
     print(f"{cycles} shift cycles at {SHIFT_PERIOD_NS:g} ns, {len(listed)} scan flops")
+    if dump:
+        print(f"nets dumped from {dump[1] * SHIFT_PERIOD_NS:g} to {cycles * SHIFT_PERIOD_NS:g} ns into {args.vcd}")
     failed = 0
     for index, chain in enumerate(chains):
         length = chain["length"]
