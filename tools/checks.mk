@@ -118,3 +118,47 @@ read-check-bad:
 	! cmp -s $(READ_CHECK_BAD_FILE) $(READ_CHECK_BAD_COPY)
 	! $(call read_check_run,$(patsubst $(READ_CHECK_BAD_FILE),$(READ_CHECK_BAD_COPY),$(RTL)),$(CHECKS)/read_check_bad,robust_align)
 	grep -m 3 'READ CHECK FAIL: drain takes buffer 0 data without a read enabled' $(CHECKS)/read_check_bad/robust_align.log
+
+# Power of simulated windows at the typical corner (scripts/power.mk). The timed run takes the layout's
+# typical delays from SDF with timing checks off, since timing is judged by sign-off.
+TIMED_SIM = poppy sim -notimingchecks --threads $(CHECK_THREADS) --seed 1
+
+.PHONY: scan-power glitch-power
+
+# Scan shift of every chain at 25 MHz with random data, dumped over one more shift of the longest chain
+# once all chains are full
+SCAN_POWER = $(POWER_WORK)/scan_shift
+
+scan-power:
+	@mkdir -p $(SCAN_POWER)
+	python3 scripts/scan_shift.py $(POWER_NETLIST) --chains $(POWER_CHAINS) --top $(TOP) --models $(MODELS) \
+	  --simulator '$(SCAN_SIM)' --work $(SCAN_POWER) $(if $(POWER_SPARES),--spares $(POWER_SPARES)) \
+	  --vcd $(SCAN_POWER)/shift.vcd
+	python3 scripts/vcd_activity.py $(SCAN_POWER)/shift.vcd --scope scan_shift_tb.dut --out $(SCAN_POWER)/activity.txt
+	$(call window_power,$(SCAN_POWER))
+	sed -n '/^Group/,$$p' $(SCAN_POWER)/power.rpt
+	sed -n '/^class/,/^total/p' $(SCAN_POWER)/units.txt
+
+# One window of a testbench run, with typical delays and with none
+GLITCH_WORK = $(POWER_WORK)/glitch
+
+# $(call glitch_run,SIMULATOR,FOLDER,PLUSARGS)
+glitch_run = $(1) -f $(GLITCH_WORK)/files.f --top $(BENCH_TOP) +test=$(GLITCH_TEST) +period_ns=$(POWER_PERIOD_NS) \
+  +power_vcd=$(2)/window.vcd +power_from_ns=$(GLITCH_FROM_NS) +power_to_ns=$(GLITCH_TO_NS) $(3) > $(2)/sim.log 2>&1 \
+  || { tail -n 20 $(2)/sim.log; exit 1; }; \
+  grep '^POWER WINDOW' $(2)/sim.log; \
+  python3 scripts/vcd_activity.py $(2)/window.vcd --scope $(BENCH_TOP).dut --from-ns $(GLITCH_FROM_NS) \
+    --to-ns $(GLITCH_TO_NS) --out $(2)/activity.txt
+
+glitch-power: $(if $(PART),$(PART_DESIGN))
+	@mkdir -p $(GLITCH_WORK)/timed $(GLITCH_WORK)/zero_delay
+	printf 'bind %s power_window window (.*);\n' $(TOP) > $(GLITCH_WORK)/bind.sv
+	printf '%s\n' $(POWER_NETLIST) $(MODELS) $(POWER_BENCH) scripts/power_window.sv $(GLITCH_WORK)/bind.sv \
+	  > $(GLITCH_WORK)/files.f
+	$(call window_delays,$(GLITCH_WORK)/timed/typical.sdf)
+	$(call glitch_run,$(TIMED_SIM),$(GLITCH_WORK)/timed,+power_sdf=$(GLITCH_WORK)/timed/typical.sdf)
+	$(call glitch_run,$(GATE_SIM),$(GLITCH_WORK)/zero_delay)
+	$(call window_power,$(GLITCH_WORK)/timed)
+	$(call window_power,$(GLITCH_WORK)/zero_delay)
+	python3 scripts/glitch_share.py $(GLITCH_WORK)/zero_delay $(GLITCH_WORK)/timed --units $(GLITCH_UNITS) \
+	  | tee $(GLITCH_WORK)/glitch_share.txt
