@@ -10,7 +10,7 @@ from collections import defaultdict
 from pathlib import Path
 
 # Rows that belong to no unit
-OWN_ROWS = ("output ports", "no load", "tie cells", "antenna cells", "fill cells", "spare cells", "unnamed registers")
+OWN_ROWS = ("output ports", "no load", "tie cells", "antenna cells", "fill cells", "spare cells", "no unit")
 CLASSES = ("clock", "sequential", "combinational", "macro")
 PORT_UNIT = "output ports"
 
@@ -428,7 +428,7 @@ def attribute(instances, cells, ports, loads, power):
     unit_masks = defaultdict(int)
     for name, index in endpoints.items():
         unit = PORT_UNIT if name.startswith("port ") else instances[name].unit
-        unit_masks[unit or "unnamed registers"] |= 1 << index
+        unit_masks[unit or "no unit"] |= 1 << index
 
     table = defaultdict(lambda: defaultdict(float))
     classes = defaultdict(float)
@@ -449,14 +449,14 @@ def attribute(instances, cells, ports, loads, power):
         if instance.kind in ("tie", "antenna", "fill", "spare"):
             table[f"{instance.kind} cells"]["other"] += total
         elif instance.kind in ("sequential", "macro", "gate"):
-            unit = instance.unit or "unnamed registers"
+            unit = instance.unit or "no unit"
             column = {"sequential": "registers", "macro": "macro", "gate": "clock network"}[instance.kind]
             table[unit][column] += total
         elif instance.name in clock_cells:
             # A clock buffer is split in proportion to each unit's sinks below it.
             sink_units = defaultdict(int)
             for sink in sinks[instance.name]:
-                sink_units[instances[sink].unit or "unnamed registers"] += 1
+                sink_units[instances[sink].unit or "no unit"] += 1
             count = sum(sink_units.values())
             if not count:
                 table["no load"]["clock network"] += total
