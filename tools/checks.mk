@@ -126,13 +126,15 @@ TIMED_SIM = poppy sim -notimingchecks --threads $(CHECK_THREADS) --seed 1
 .PHONY: scan-power glitch-power
 
 # Scan shift of every chain at 25 MHz with random data, dumped over one more shift of the longest chain
-# once all chains are full
+# once all chains are full. The design starts from a random two-state value, because SRAM words that
+# the shift reads before any write would otherwise hold their read data unknown for the whole window.
 SCAN_POWER = $(POWER_WORK)/scan_shift
+SCAN_POWER_SIM = $(GATE_SIM) --two-state=random:1 --two-state-module $(TOP) -f {files} --top {top}
 
 scan-power:
 	@mkdir -p $(SCAN_POWER)
 	python3 scripts/scan_shift.py $(POWER_NETLIST) --chains $(POWER_CHAINS) --top $(TOP) --models $(MODELS) \
-	  --simulator '$(SCAN_SIM)' --work $(SCAN_POWER) $(if $(POWER_SPARES),--spares $(POWER_SPARES)) \
+	  --simulator '$(SCAN_POWER_SIM)' --work $(SCAN_POWER) $(if $(POWER_SPARES),--spares $(POWER_SPARES)) \
 	  --vcd $(SCAN_POWER)/shift.vcd
 	python3 scripts/vcd_activity.py $(SCAN_POWER)/shift.vcd --scope scan_shift_tb.dut --out $(SCAN_POWER)/activity.txt
 	$(call window_power,$(SCAN_POWER))
