@@ -225,6 +225,9 @@ ci:
 	$(MAKE) PART=2lane REV=A place equiv early
 	DESIGN_TOP=rxdm_2lane python3 scripts/check_floorplan.py --revision A --chains build/rxdm_2lane/scan_chains.json \
 	  build/rxdm_2lane/place.def
+	$(MAKE) PART=2lane_power part-source
+	signoff run signoff/rxdm_2lane_power.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_2lane_power \
+	  -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD) build/equiv build/signoff build/eco1 build/spare build/metal1
