@@ -510,3 +510,76 @@ floorplan were written.
        limit stays an integration item.
      - ``runs/11_two_lane_first.rst``; ``workload``; the view check
        (cell name); sign-off of both revisions
+
+Power of the two-lane part
+--------------------------
+
+The power plan of release 2.1 (:doc:`spec`, Power of the two-lane part) was
+reviewed in the same way before its bench, scripts and RTL were written,
+with release 2.0's RTL, bench, flow and configurations at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The ``workload`` run is about half map loading over the register
+       port with the FFT idle, so its average of 29.57 mW is neither
+       full-rate nor idle power, and a 10% aim on it could be met by
+       savings between frames alone.
+     - serious
+     - The bench marks a full-rate, a map-loading and an idle window with
+       ``FIGURE`` lines, each window has a power-only configuration per
+       revision and release, and the aims are taken on the full-rate and
+       idle windows. IR drop is also taken at full-rate power.
+     - ``runs/13_power_2_0.rst``: 2.0 A over the whole run (29.571 mW
+       again) and over each window
+   * - P2
+     - Only registers, clock gates and macros keep their unit's name in the
+       flat netlist, so a sum by instance name leaves out the lanes'
+       multipliers and every repair and clock buffer.
+     - serious
+     - ``scripts/power_units.py`` gives every other cell to the units of
+       the endpoints in its fan-out cone and every clock buffer to the
+       units of its sinks, lists what is left, and fails unless the units
+       add up to the run's total.
+     - ``make power-units`` on every window run: sums within 0.1%, 0.18%
+       unattributed at full rate on A; ``make power-units-bad``
+   * - P3
+     - The bench already has the twelve runs that sign-off takes, it may not
+       write files, and a changed ``workload`` case would change the
+       baseline.
+     - serious
+     - No run is added and ``workload`` is unchanged. The idle stretch is a
+       new case in the ``host`` run, and scan-shift power comes from the
+       project's own scan shift simulation of the final netlist.
+     - sign-off's design and bench checks with twelve runs on 2.0 with the
+       power bench and on 2.1; every window configuration gives a figure
+       for both releases
+   * - P4
+     - Isolation that stops a lane's tag and flag registers for an unused
+       carrier loses ``sb_last`` when the frame's top carriers are unused,
+       and a robust frame then never drains.
+     - serious
+     - Only the multiplier operands are held. Tags, flags, counts and soft
+       bits load with valid, since the packer ORs lane 0's soft bits and
+       relies on an unused carrier's bits being zero.
+     - ``edges`` with case ``unused_carriers`` (robust frames of 2, 4 and
+       5 copies with the top carrier or the last pair unused, 4096-QAM
+       pairs with the first carrier unused), ``robust_worst``, on the RTL
+       and on both netlists of 2.1 (sign-off's bench and gate simulation)
+   * - P5
+     - Sign-off's activity is zero-delay and counts no glitches, so the
+       lanes' multipliers are understated and operand isolation is
+       undervalued.
+     - serious
+     - The aims stay on sign-off's zero-delay figures, like for like with
+       2.0. One timed simulation of a short full-rate window with the
+       typical corner's delays bounds the glitch share, as an estimate.
+     - ``make glitch-power``: 24.9% of the window's power on 2.0 A, 33%
+       in the lanes (``runs/13_power_2_0.rst``)

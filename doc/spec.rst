@@ -735,10 +735,96 @@ that capture its read data, because the read path leaves less than 1 ns after
 the macro's clock-to-output of 6.5 ns. The flow moves an SRAM clock pin up
 the tree where it would arrive late. The estimator, the lane, the combiner,
 the packer's buffer entries and each settings bank have their own clock gate
-behind ``rxdm_clock_gate``. In scan shift ``scan_en`` opens every gate.
+behind ``rxdm_clock_gate``, and release 2.1 of the two-lane part adds the
+gates of its power section. In scan shift ``scan_en`` opens every gate.
 
 The two clocks are asynchronous. ``clk_host`` may run at any frequency up to
 50 MHz, at which the register port is timed, as long as it is at most twice the
 ``clk_core`` frequency. With ``clk_core`` at 117.5 MHz the 50 MHz limit is the
 one that applies, and the ratio matters only for a ``clk_core`` below 25 MHz.
 :doc:`host_port` gives the reason.
+
+Power of the two-lane part
+--------------------------
+
+Release 2.1 lowers the power of ``rxdm_2lane`` and changes nothing that the
+ports see. ``RELEASE`` reads ``0x00000021``, and every cycle figure of
+:doc:`interface` is release 2.0's. Its sources are release 2.0's with three
+more patches: ``two_lane/power_bench.patch`` (measurement marks, the idle
+case and the unused-carrier cases, which run on 2.0 as well),
+``two_lane/release_2_1_bench.patch`` (the bench's expected ``RELEASE``) and
+``two_lane/rxdm_2lane_power.patch`` (the RTL). The layout runs release 2.0's
+scripts, with 2.0's die fixed in ``flow/rxdm_2lane_power.tcl``
+(``frozen_die_a``), so the outline, pins, grid and keep-out are 2.0's and the
+chip swaps the views only.
+
+Power is measured over three windows of the bench runs, which the bench
+marks with ``FIGURE`` lines: the full-rate frames of the ``workload`` case,
+its map loading, and a settled idle stretch of the ``host`` run with both
+clocks running. Each window has its own power-only configuration in
+``signoff/windows/`` for each revision of each release, so both releases are
+measured on the same stimulus. The whole ``workload`` run, which sign-off's
+own configuration takes, is half map loading and is reported beside them.
+
+Release 2.0 spent 47.7 mW at full rate and 9.1 mW at idle on revision A
+(``runs/13_power_2_0.rst``). At idle 1,110 flops on free-running clocks and
+their clock branches took almost all of it. At full rate the registers that
+load in every cycle whether or not their value is used, the multiplier
+operands of unused carriers and the SRAM wrappers added to that. Each
+change below is made where the power is spent.
+
+.. list-table:: Changes of release 2.1
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - unit
+     - cause in release 2.0
+     - change
+   * - SRAM wrappers
+     - The read-data register is loaded through a mux and clocked in every
+       cycle. The macro's read enable (write enable on the robust buffers'
+       write port) is held high while the port is disabled, which the
+       macro's model charges 0.3 to 0.5 pJ a cycle.
+     - The read-data register sits behind a gate keyed to the read, which
+       also takes the mux off the SRAM read path. ``A_REN`` and ``B_WEN``
+       follow the access.
+   * - packer
+     - The input and accumulator registers (288 flops and their count,
+       rotation and mask) load in every cycle.
+     - They load only with soft bits or drained sums arriving. Their gate is
+       open during reset.
+   * - input stage
+     - The FFT input registers and pipeline stages A to D are clocked in
+       every cycle. An unused carrier's data and estimate still reach the
+       lanes' operands. A pair with both carriers unused reads its estimate.
+     - The input registers load with a transfer, and stages A to D have a
+       gate each (B to D open for payload pairs only). A carrier's operands
+       load for a used code only. A pair with both carriers unused leaves its
+       estimate bank disabled, and still holds the bank against the host as
+       before, so the host's waits are unchanged.
+   * - lanes
+     - The equalizer products and the noise mantissa, the operands of the
+       lane's multipliers, load for every valid carrier.
+     - They load for a used carrier only. Tags, flags, counts and soft bits
+       still load with valid, since lane 0 carries the pair's buffer bit,
+       lane 1 the frame-last and symbol-last flags, and the packer relies on
+       an unused carrier's soft bits being zero.
+   * - frame control
+     - The FC word is registered in every cycle, so the slot compare
+       follows the port's fields.
+     - The word loads only when accepted, and the lookup result only at the
+       frame's start.
+   * - tone-map reader
+     - Its state registers are clocked in every cycle.
+     - They are clocked while a frame starts, a read is asked for or
+       returns, or a code is taken.
+   * - host bridge
+     - The captured bus and the read-data registers on both clocks are
+       clocked in every cycle.
+     - Each sits behind a gate keyed to its load.
+
+Release 2.1 has 87 clock gates, 25 more than 2.0, and 97.6% of the flops sit
+behind one (84.2% in 2.0). Each gate opens while its own unit holds valid
+data or pending work, as the other gates do, and ``scan_en`` opens every
+gate. Synthesis gives 40,129 cells, 1,196 fewer than 2.0, since a gated
+register needs no load mux.

@@ -120,8 +120,9 @@ part-signoff:
 	$(MAKE) -j 6 PART=2lane_power power-windows
 endif
 
-# Power by window (full-rate, map loading, idle) of each revision, sign-off's power check alone on
-# each window's configuration. Release 2.0 is measured on the same stimulus as release 2.1.
+# Power by window (full-rate, map loading, idle) of each revision, sign-off's power and IR checks on
+# each window's configuration. Release 2.0 is measured on the same stimulus as release 2.1. The bench
+# and placement checks run too, since the goals check needs their figures.
 WINDOWS := full maps idle
 WINDOW_LAYOUTS := $(notdir $(LAYOUT_A) $(LAYOUT_B))
 WINDOW_OUT := build/signoff/windows
@@ -135,7 +136,7 @@ power-windows: $(WINDOW_RUNS)
 
 $(WINDOW_OUT)/%.txt: $(if $(filter 2lane,$(PART)),$(MARKS_DIR)/design.json,$(PART_DESIGN)) FORCE
 	@mkdir -p $(@D)
-	signoff run signoff/windows/$*.toml --only power,ir --out $(WINDOW_OUT)/$* -j 2 > $@.new || { tail -n 20 $@.new; exit 1; }
+	signoff run signoff/windows/$*.toml --only bench,placement,power,ir,goals --out $(WINDOW_OUT)/$* -j 2 > $@.new || { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
 
 # Cells per unit of the part's RTL, for the size record against the plan
