@@ -19,6 +19,9 @@ SRAM_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 MODELS := $(CELL_MODELS) $(SRAM_MODELS)
 
+# Cell functions, read by the scan capture check to aim its patterns
+CELL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
 # Four states from an unknown start, with delays and timing checks off
 GATE_SIM = poppy sim -nospecify --threads $(CHECK_THREADS) --seed 1
 SCAN_SIM = $(GATE_SIM) -f {files} --top {top}
@@ -30,7 +33,7 @@ LAYOUT_RUN = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
 xcheck_run = { printf '%s\n' $(1) $(MODELS) $(XCHECK_TB) > $(2).f && \
   $(GATE_SIM) -f $(2).f --top rxdm_xcheck_tb +stim=$(XCHECK_STIM) > $(2) 2>&1; }
 
-.PHONY: own-checks scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad clock-report clock-report-bad \
+.PHONY: own-checks scan-shift scan-shift-bad scan-capture scan-capture-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad clock-report clock-report-bad \
   read-check read-check-bad
 
 own-checks: scan-shift xcheck clock-report pins read-check scan-shift-bad xcheck-bad clock-report-bad pins-bad read-check-bad
@@ -51,6 +54,26 @@ scan-shift-bad:
 	! python3 scripts/scan_shift.py $(CHECKS)/scan_shift_bad/$(TOP).v --chains $(SCAN_ORDER) --top $(TOP) \
 	  --models $(MODELS) --simulator '$(SCAN_SIM)' --work $(CHECKS)/scan_shift_bad > $(CHECKS)/scan_shift_bad/result.txt
 	grep '^FAIL chain 3 ' $(CHECKS)/scan_shift_bad/result.txt
+
+# Scan capture through every clock gate of the final netlist, against the synthesized netlist
+# (registers of the same names, before scan insertion) as the reference for the next state
+CAPTURE_REFERENCE ?= $(SYNTH_NETLIST)
+CAPTURE_PATTERNS := 100
+SCAN_CAPTURE = python3 scripts/scan_capture.py --chains $(SCAN_ORDER) --reference $(CAPTURE_REFERENCE) --top $(TOP) \
+  --liberty $(CELL_LIBERTY) --models $(MODELS) --simulator '$(SCAN_SIM)' --patterns $(CAPTURE_PATTERNS) \
+  $(if $(SCAN_SPARES),--spares $(SCAN_SPARES))
+
+scan-capture:
+	@mkdir -p $(CHECKS)/scan_capture
+	$(SCAN_CAPTURE) $(FINAL_NETLIST) --work $(CHECKS)/scan_capture | tee $(CHECKS)/scan_capture/result.txt
+
+scan-capture-bad:
+	@mkdir -p $(CHECKS)/scan_capture_bad
+	sed -f tests/cases/bad_capture_test_enable.sed $(FINAL_NETLIST) > $(CHECKS)/scan_capture_bad/$(TOP).v
+	! cmp -s $(FINAL_NETLIST) $(CHECKS)/scan_capture_bad/$(TOP).v
+	! $(SCAN_CAPTURE) $(CHECKS)/scan_capture_bad/$(TOP).v --work $(CHECKS)/scan_capture_bad \
+	  > $(CHECKS)/scan_capture_bad/result.txt
+	grep '^FAIL clock gate u_chest.u_clock_gate.u_cell: [0-9]* captures wrong' $(CHECKS)/scan_capture_bad/result.txt
 
 # No unknown control output after reset, on the RTL and on the synthesized netlist
 xcheck: xcheck-rtl xcheck-netlist
