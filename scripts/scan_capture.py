@@ -20,7 +20,7 @@ HELD = {"scan_en": 0, "test_mode": 1, "rst_core_n": 1, "rst_host_n": 1}
 SCAN_PORTS = ("scan_in", "scan_out")
 PERIOD_NS = 40
 SOLVER = ["z3", "-dimacs"]
-SHOWN = 3
+LISTED = 3
 
 
 def fail(message):
@@ -30,8 +30,8 @@ def fail(message):
 
 
 def listing(items):
-    shown = ", ".join(items[:SHOWN])
-    return shown + (f" and {len(items) - SHOWN} more" if len(items) > SHOWN else "")
+    listed = ", ".join(items[:LISTED])
+    return listed + (f" and {len(items) - LISTED} more" if len(items) > LISTED else "")
 
 
 def read_chains(path):
@@ -244,7 +244,8 @@ class Justifier:
             self.functions[master, pin] = parse_function(master, pin, text)
         return self.functions[master, pin]
 
-    def solve(self, net, value, work):
+    def solve(self, net, value, work, members=()):
+        """Sources that set the net to the value while one of the members' data differs from its state"""
         self.clauses = [[1]]
         self.count = 1
         self.literals = {}
@@ -252,6 +253,16 @@ class Justifier:
         self.sources = {}
         root = self.literal(net)
         self.clauses.append([root if value else -root])
+        differing = []
+        for name, data_net in members:
+            state = self.flop(name)
+            differs = self.variable()
+            data = self.literal(data_net)
+            self.clauses += [[-differs, data, state], [-differs, -data, -state],
+                             [differs, -data, state], [differs, data, -state]]
+            differing.append(differs)
+        if differing:
+            self.clauses.append(differing)
 
         cnf = work / "justify.cnf"
         with open(cnf, "w") as stream:
@@ -275,6 +286,11 @@ class Justifier:
         if source is not None:
             self.sources[self.count] = source
         return self.count
+
+    def flop(self, name):
+        if name not in self.flops:
+            self.flops[name] = self.variable(("flop", name))
+        return self.flops[name]
 
     def literal(self, net):
         if net in self.literals:
@@ -302,10 +318,7 @@ class Justifier:
                 function = cell["pins"][pin].get("function", "")
                 if function not in ("IQ", "IQN"):
                     fail(f"{master} pin {pin} is not a plain flop output")
-                if name not in self.flops:
-                    self.flops[name] = self.variable(("flop", name))
-                flop = self.flops[name]
-                result = flop if function == "IQ" else -flop
+                result = self.flop(name) if function == "IQ" else -self.flop(name)
             elif cell["kind"] != "logic":
                 result = self.variable()
             else:
@@ -523,14 +536,16 @@ def write_bench(path, top, reference_top, design, reference, layout, files):
         "      reference_scan_enable = 1'b0;",
         f"      #{PERIOD_NS // 2};",
         "      sample_gates();",
-        "      $display(\"CORE %0d %b %b %b\", pattern, reference_enable, design_enable, design_test_enable);",
+        "      $display(\"CORE %0d %b %b %b %b\", pattern, reference_enable, design_enable, design_test_enable,",
+        "               reference.deposit_data);",
         "      core_clock = 1'b1;",
         "      reference_core_clock = 1'b1;",
         f"      #{PERIOD_NS // 4} core_clock = 1'b0;",
         "      reference_core_clock = 1'b0;",
         f"      #{PERIOD_NS // 4};",
         "      sample_gates();",
-        "      $display(\"HOST %0d %b %b %b\", pattern, reference_enable, design_enable, design_test_enable);",
+        "      $display(\"HOST %0d %b %b %b %b\", pattern, reference_enable, design_enable, design_test_enable,",
+        "               reference.deposit_data);",
         "      host_clock = 1'b1;",
         "      reference_host_clock = 1'b1;",
         f"      #{PERIOD_NS // 4} host_clock = 1'b0;",
@@ -675,12 +690,15 @@ def read_data_bits(design, reference, macros):
 
 
 def aimed_cubes(gates, reference, library, work):
-    """Assignments that set each gate's enable high and low, merged where they agree"""
+    """Assignments that set each gate's enable high and low, merged where they agree
+
+    Each one also gives a flop of the gate data unequal to its state, so that a gate which
+    passes or stops the edge wrongly changes what is captured."""
     justifier = Justifier(reference, library)
     cubes, unreachable = [], []
     for gate in gates:
         for value in (1, 0):
-            cube = justifier.solve(gate["net"], value, work)
+            cube = justifier.solve(gate["net"], value, work, gate["members"])
             if cube is None:
                 unreachable.append((gate["name"], value))
             else:
@@ -773,6 +791,9 @@ def main():
         if root is None:
             fail(f"reference register {name} is clocked from neither a clock port nor a clock gate")
         group_of[name] = root
+    for gate in gates:
+        gate["members"] = [(name, reference.instances[name][1][registers[name]["data"]][0])
+                           for name in flops if group_of[name] == gate["name"]]
     input_bits = [key for port, (direction, _) in sorted(reference.ports.items())
                   if direction == "input" and port not in CLOCKS and port not in HELD and port not in SCAN_PORTS
                   for key in reference.port_bits(port)]
@@ -804,6 +825,7 @@ def main():
 
     # comparison, each gate's enable taken just before the edge of its own clock
     high, low = defaultdict(int), defaultdict(int)
+    shown = {1: defaultdict(int), 0: defaultdict(int)}
     pin_errors = defaultdict(lambda: defaultdict(int))
     wrong = defaultdict(list)
     unknown = []
@@ -811,16 +833,22 @@ def main():
     for number, (state, _, _) in enumerate(patterns):
         expected = bits(records["EXPECT"][number][0], len(flops))
         unloaded = bits(records["UNLOAD"][number][0], len(flops))
-        samples = {"clk_core": [bits(word, len(gates)) for word in records["CORE"][number]],
-                   "clk_host": [bits(word, len(gates)) for word in records["HOST"][number]]}
-        if expected is None or unloaded is None or any(len(words) != 3 or None in words
-                                                       for words in samples.values()):
+        raw = {"clk_core": records["CORE"][number], "clk_host": records["HOST"][number]}
+        samples = {clock: [bits(word, len(gates)) for word in words[:3]] for clock, words in raw.items()}
+        data = {clock: bits(words[-1], len(flops)) for clock, words in raw.items()}
+        if (expected is None or unloaded is None or None in data.values()
+                or any(len(words) != 4 for words in raw.values())
+                or any(None in words for words in samples.values())):
             fail(f"pattern {number} has a record of the wrong width, see {log}")
         enable_of = {}
         for index, gate in enumerate(gates):
             name = gate["name"]
             reference_enable, design_enable, design_test = (word[index] for word in samples[gate["clock"]])
             enable_of[name] = reference_enable
+            if reference_enable in ("0", "1") and any(
+                    data[gate["clock"]][flop_index[member]] != str(state[flop_index[member]])
+                    for member, _ in gate["members"]):
+                shown[int(reference_enable)][name] += 1
             if reference_enable == "1":
                 high[name] += 1
             elif reference_enable == "0":
@@ -855,10 +883,15 @@ def main():
     print(f"{len(patterns) * len(flops)} flop captures compared ({len(patterns)} x {len(flops)}), "
           f"{changed} of them changed the flop")
     print("")
+    print("shown: patterns with that enable in which a flop of the gate had data unequal to its state")
+    print("")
     width = max(len(group) for group in groups)
-    print(f"{'clock':<{width}}  {'high':>5}  {'low':>5}  {'flops':>5}  {'wrong':>5}")
+    print(f"{'clock':<{width}}  {'high':>5}  {'shown':>5}  {'low':>5}  {'shown':>5}  {'flops':>5}  {'wrong':>5}")
     for group in groups:
-        enables = f"{high[group]:>5}  {low[group]:>5}" if group in gate_names else f"{'-':>5}  {'-':>5}"
+        if group in gate_names:
+            enables = f"{high[group]:>5}  {shown[1][group]:>5}  {low[group]:>5}  {shown[0][group]:>5}"
+        else:
+            enables = "  ".join([f"{'-':>5}"] * 4)
         print(f"{group:<{width}}  {enables}  {flops_in[group]:>5}  {len(wrong.get(group, [])):>5}")
     print("")
 
@@ -872,6 +905,11 @@ def main():
         if not high[name] or not low[name]:
             failures.append(f"clock gate {name}: enable high in {high[name]} and low in {low[name]} patterns, "
                             f"so it was not exercised both ways")
+        elif not shown[1][name] or not shown[0][name]:
+            missed = "stops" if not shown[1][name] else "passes"
+            failures.append(f"clock gate {name}: no pattern gave a flop of it data unequal to its state with the "
+                            f"enable {'high' if missed == 'stops' else 'low'}, so a gate that {missed} the edge "
+                            f"would not show")
         for what, count in sorted(pin_errors[name].items()):
             failures.append(f"clock gate {name}: {what} in {count} of {len(patterns)} patterns")
         if not flops_in[name]:
