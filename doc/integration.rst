@@ -336,6 +336,18 @@ ports are tied off inside their wrappers (BIST enable, clock and inputs at
 0), so the chip's memory test must reach them through the register port or
 not at all.
 
+For capture, ``scan_en`` falls while ``test_mode`` stays high and both
+resets stay released, and each clock gate then passes the capture edge only
+when its own enable is high. ``make scan-capture`` checks this on the final
+netlist with one ``clk_core`` edge followed 20 ns later by one ``clk_host``
+edge, so a ``clk_host`` register that samples a ``clk_core`` one sees the
+value captured just before. Because the two clocks are not timed against
+each other, the chip's patterns must keep the two edges apart in the same
+way or capture on one clock per pattern. The SRAMs' read data is
+not reached by scan, so the read data registers in the SRAM wrappers
+capture whatever the macros drive whenever a read is pending in the loaded
+state. The tester masks those registers in such patterns.
+
 Checks of the views
 -------------------
 

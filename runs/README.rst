@@ -313,3 +313,14 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - 0
      - unchanged
      - ``12_release_2_0.rst``
+   * - scan capture of releases 2.0 and 2.1, revisions A and B
+     - b5dbbd4
+     - final netlists, ``scan capture: PASS`` on all four with 134 to 144
+       patterns each and no wrong capture
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``13_scan_capture.rst``

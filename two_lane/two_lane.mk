@@ -102,8 +102,10 @@ part-signoff:
 	signoff run signoff/rxdm_2lane_revb.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) PART=2lane $(PART_CHECKS)/xcheck_tb.sv $(PART_CHECKS)/last_pair_check.sv
 	$(MAKE) PART=2lane REV=A $(PART_CHECK_VARS) floorplan-check floorplan-check-bad spare-check spare-check-bad \
-	  scan-shift xcheck clock-report pins read-check eco-rule-check part-equiv views-bad part-picture
-	$(MAKE) PART=2lane REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift clock-report part-equiv
+	  scan-shift scan-capture scan-capture-bad xcheck clock-report pins read-check eco-rule-check part-equiv views-bad \
+	  part-picture
+	$(MAKE) PART=2lane REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift scan-capture clock-report \
+	  part-equiv
 else
 # Release 2.1 keeps release 2.0's outline and pins, which [frozen] compares with 2.0's final DEFs
 part-signoff:
@@ -115,8 +117,10 @@ part-signoff:
 	signoff run signoff/rxdm_2lane_revb_power.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) PART=2lane_power $(PART_CHECKS)/xcheck_tb.sv $(PART_CHECKS)/last_pair_check.sv
 	$(MAKE) PART=2lane_power REV=A $(PART_CHECK_VARS) floorplan-check floorplan-check-bad spare-check spare-check-bad \
-	  scan-shift xcheck clock-report pins read-check eco-rule-check part-equiv views-bad part-picture
-	$(MAKE) PART=2lane_power REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift clock-report part-equiv
+	  scan-shift scan-capture scan-capture-bad xcheck clock-report pins read-check eco-rule-check part-equiv views-bad \
+	  part-picture
+	$(MAKE) PART=2lane_power REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift scan-capture \
+	  clock-report part-equiv
 	$(MAKE) -j 6 PART=2lane_power power-windows
 endif
 
