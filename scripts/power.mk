@@ -88,3 +88,51 @@ glitch-power-bad:
 	sed '3~2d' $(POWER_WORK)/glitch/zero_delay/activity.txt > $(GLITCH_BAD)/activity.txt
 	! POWER_ACTIVITY=$(GLITCH_BAD)/activity.txt POWER_OUT=$(GLITCH_BAD) $(WINDOW_POWER) > $(GLITCH_BAD)/power.txt 2>&1
 	grep '^FAIL only .* of the pins take the simulated activity' $(GLITCH_BAD)/power.txt
+
+# Power of the SRAM macros edge by edge over each window, beside sign-off's power run of the same
+# window, for example make -j 2 PART=2lane_power REV=A macro-power. The dumps come from tools/checks.mk.
+MACRO_WINDOW_RUNS ?= build/signoff/windows
+MACRO_WINDOWS := full maps idle
+macro_test = $(if $(filter idle,$(1)),host,workload)
+
+# $(call macro_power,LIBS,DUMP,WINDOW,OUT)
+macro_power = python3 scripts/macro_power.py power $(2) --netlist $(MACRO_NETLIST) --liberty $(1) --scope $(BENCH_TOP).dut \
+  --log $(MACRO_WORK)/$(call macro_test,$(3)).log --window $(3) --run $(MACRO_WINDOW_RUNS)/$(notdir $(MACRO_LAYOUT))_$(3) \
+  --out $(4).tsv > $(4).txt
+
+# $(call macro_window,WINDOW)
+macro_window = $(call macro_power,$(MACRO_LIBS),$(MACRO_WORK)/$(call macro_test,$(1)).vcd,$(1),$(MACRO_WORK)/$(1)) \
+  || { cat $(MACRO_WORK)/$(1).txt; exit 1; }; \
+  sed -n '/^window/,/^block/p' $(MACRO_WORK)/$(1).txt
+
+.PHONY: macro-power macro-power-bad
+
+macro-power: $(MACRO_WORK)/workload.vcd $(MACRO_WORK)/host.vcd
+	$(call macro_window,full)
+	$(call macro_window,maps)
+	$(call macro_window,idle)
+	grep -h '^SUMMARY' $(foreach window,$(MACRO_WINDOWS),$(MACRO_WORK)/$(window).txt)
+
+# The idle window on broken inputs: a Liberty file with a leakage group that the script does not
+# model, a dump line that cannot be read, a dump without one macro's A_REN, and the dump cut 10 us
+# before the window's end (its times are in ps)
+MACRO_BAD = $(MACRO_WORK)/bad
+MACRO_BAD_LIB = $(MACRO_BAD)/$(notdir $(firstword $(MACRO_LIBS)))
+
+macro-power-bad: $(MACRO_WORK)/host.vcd
+	@mkdir -p $(MACRO_BAD)
+	sed -f tests/cases/bad_macro_liberty.sed $(firstword $(MACRO_LIBS)) > $(MACRO_BAD_LIB)
+	! cmp -s $(firstword $(MACRO_LIBS)) $(MACRO_BAD_LIB)
+	! $(call macro_power,$(MACRO_BAD_LIB) $(wordlist 2,3,$(MACRO_LIBS)),$<,idle,$(MACRO_BAD)/liberty)
+	grep '^FAIL .* line [0-9]*: group leakage_power() is not handled' $(MACRO_BAD)/liberty.txt
+	sed -f tests/cases/bad_macro_dump_line.sed $< > $(MACRO_BAD)/line.vcd
+	! $(call macro_power,$(MACRO_LIBS),$(MACRO_BAD)/line.vcd,idle,$(MACRO_BAD)/line)
+	grep "^FAIL .* line [0-9]*: cannot read 'b0101'" $(MACRO_BAD)/line.txt
+	sed -f tests/cases/bad_macro_dump_pin.sed $< > $(MACRO_BAD)/pin.vcd
+	! $(call macro_power,$(MACRO_LIBS),$(MACRO_BAD)/pin.vcd,idle,$(MACRO_BAD)/pin)
+	grep '^FAIL pin A_REN of u_tmap_ram0.u_macro never appears in the dump' $(MACRO_BAD)/pin.txt
+	end_ns=$$(sed -n 's/^FIGURE idle_end_ns //p' $(MACRO_WORK)/host.log); \
+	  awk -v limit=$$(( (end_ns - 10000) * 1000 )) '/^#/ && substr($$0, 2) + 0 > limit { exit } { print }' $< \
+	  > $(MACRO_BAD)/cut.vcd
+	! $(call macro_power,$(MACRO_LIBS),$(MACRO_BAD)/cut.vcd,idle,$(MACRO_BAD)/cut)
+	grep "^FAIL the dump ends at .* before the window's end" $(MACRO_BAD)/cut.txt
