@@ -164,3 +164,32 @@ glitch-power: $(if $(PART),$(PART_DESIGN))
 	$(call window_power,$(GLITCH_WORK)/zero_delay)
 	python3 scripts/glitch_share.py $(GLITCH_WORK)/zero_delay $(GLITCH_WORK)/timed --units $(GLITCH_UNITS) \
 	  | tee $(GLITCH_WORK)/glitch_share.txt
+
+# Bench runs of a final netlist with every SRAM macro pin dumped throughout, for macro-power in
+# scripts/power.mk. The design starts from a random two-state value, as in sign-off's own run, so
+# that no data pin toggles through x. Each run takes one thread, because the simulator runs it
+# serially anyway, and the workload and host runs of two layouts can then go side by side.
+MACRO_LAYOUT ?= $(BUILD)
+MACRO_NETLIST ?= $(MACRO_LAYOUT)/final.v
+MACRO_WORK ?= build/power/$(notdir $(MACRO_LAYOUT))/macros
+MACRO_LIBS := $(addprefix $(KIT_REF)/sg13g2_sram/lib/, RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib)
+MACRO_THREADS := 1
+MACRO_SIM = poppy sim -nospecify --threads $(MACRO_THREADS) --seed 1 --two-state=random:1 --two-state-module $(TOP)
+
+# Release 2.0 runs the bench with the measurement marks of release 2.1, as its sign-off windows do.
+MACRO_SOURCE := $(if $(filter 2lane,$(PART)),$(MARKS_DIR),$(PART_DIR))
+MACRO_DESIGN := $(if $(PART),$(MACRO_SOURCE)/design.json,design.json)
+MACRO_BENCH := $(if $(PART),$(MACRO_SOURCE)/src/tb/rxdm_tb.sv,$(BENCH_FILES))
+
+$(MACRO_WORK)/files.f: $(MACRO_NETLIST) $(MACRO_DESIGN)
+	@mkdir -p $(@D)
+	python3 scripts/macro_power.py dump --netlist $(MACRO_NETLIST) --liberty $(MACRO_LIBS) --top $(TOP) \
+	  --scope $(BENCH_TOP).dut --out $(@D)/macro_dump.sv
+	printf '%s\n' $(MACRO_NETLIST) $(MODELS) $(MACRO_BENCH) $(@D)/macro_dump.sv > $@
+
+$(MACRO_WORK)/%.vcd: $(MACRO_WORK)/files.f
+	$(MACRO_SIM) -f $< --top $(BENCH_TOP) +test=$* +period_ns=$(POWER_PERIOD_NS) +macro_vcd=$@ \
+	  > $(MACRO_WORK)/$*.log 2>&1 || { tail -n 20 $(MACRO_WORK)/$*.log; exit 1; }
+	grep '^FIGURE .*_ns ' $(MACRO_WORK)/$*.log
+	grep '^BENCH PASS' $(MACRO_WORK)/$*.log
