@@ -75,3 +75,10 @@ extra_rules = false
 [frozen]
 start = "build/rxdm_2lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# Power over the whole workload run as release 2.1 reached it, sign-off's zero-delay figure at the
+# typical corner. Sign-off takes each SRAM's enables as independent, so in this release it counts
+# the macros low, and make macro-power gives their exact share (runs/15_release_2_1.rst).
+[[goal]]
+figure = "power_mw"
+max = 17.89

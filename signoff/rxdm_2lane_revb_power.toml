@@ -83,3 +83,10 @@ keep = ["ports", "pins", "pin_order", "outline"]
 [[goal]]
 figure = "die_area_um2"
 max = 3434300
+
+# Power over the whole workload run as release 2.1 reached it, sign-off's zero-delay figure at the
+# typical corner. Sign-off takes each SRAM's enables as independent, so in this release it counts
+# the macros low, and make macro-power gives their exact share (runs/15_release_2_1.rst).
+[[goal]]
+figure = "power_mw"
+max = 17.71

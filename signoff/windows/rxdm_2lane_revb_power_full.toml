@@ -35,3 +35,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# Power over the full-rate window as release 2.1 reached it, sign-off's zero-delay figure at the
+# typical corner. Sign-off takes each SRAM's enables as independent, so in this release it counts
+# the macros low, and make macro-power gives their exact share (runs/15_release_2_1.rst).
+[[goal]]
+figure = "power_mw"
+max = 33.84
