@@ -121,7 +121,9 @@ part-signoff:
 	  part-picture
 	$(MAKE) PART=2lane_power REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift scan-capture \
 	  clock-report part-equiv
-	$(MAKE) -j 6 PART=2lane_power power-windows
+	$(MAKE) -j 3 PART=2lane_power power-windows
+	$(MAKE) -j 2 PART=2lane_power REV=A macro-power macro-power-bad
+	$(MAKE) -j 2 PART=2lane_power REV=B macro-power
 endif
 
 # Power by window (full-rate, map loading, idle) of each revision, sign-off's power and IR checks on
@@ -133,7 +135,8 @@ WINDOW_OUT := build/signoff/windows
 
 WINDOW_RUNS := $(foreach layout,$(WINDOW_LAYOUTS),$(foreach window,$(WINDOWS),$(WINDOW_OUT)/$(layout)_$(window).txt))
 
-# The six runs are independent: make -j 6 power-windows runs them side by side.
+# The six runs are independent: make -j 3 power-windows runs three side by side, which fits in
+# memory beside nothing else.
 .PHONY: power-windows
 power-windows: $(WINDOW_RUNS)
 	for run in $(WINDOW_RUNS); do tail -n 1 $$run; done
