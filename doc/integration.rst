@@ -480,6 +480,61 @@ names ``rxdm_2lane_func.sdc``, ``rxdm_2lane_slow.spef``,
 part's netlist is flat, as ``rxdm``'s is, so the two can stand in one chip
 library although some of their RTL modules share a name and differ.
 
+Power of the two-lane part
+--------------------------
+
+Release 2.1 of ``rxdm_2lane`` replaces release 2.0's views in place, with
+the same ports, outline, pins, supply straps, keep-out and abstract, and
+``RELEASE`` reading ``0x00000021``. Its power, at the typical corner
+(1.20 V, 25 C) with ``clk_core`` at 117.5 MHz and ``clk_host`` at 50 MHz,
+is below. Each figure is sign-off's power of the layout over one window of
+a bench run, with the SRAM macros counted edge by edge by ``make
+macro-power`` (``runs/15_release_2_1.rst``), because sign-off takes each
+SRAM's enables as independent and counts the macros of release 2.1 low.
+
+.. list-table:: Power of release 2.1, typical corner
+   :header-rows: 1
+
+   * - activity
+     - window
+     - revision A
+     - revision B
+   * - full rate: one carrier pair in every cycle of back-to-back frames
+     - ``workload`` run, 103.9 to 301.0 us
+     - 41.61 mW
+     - 41.40 mW
+   * - map loading over the register port, FFT idle
+     - ``workload`` run, 0.2 to 103.8 us
+     - 3.10 mW
+     - 3.00 mW
+   * - idle: maps loaded, no traffic, host quiet, both clocks running
+     - ``host`` run, 80.6 to 147.8 us
+     - 2.65 mW
+     - 2.55 mW
+   * - scan shift at 25 MHz, random data on all nine chains
+     - one shift of the longest chain
+     - 27.50 mW
+     - 27.77 mW
+   * - leakage
+     - any
+     - 0.013 mW
+     - 0.014 mW
+
+Release 2.0 took 48.72 mW (A) and 49.10 mW (B) at full rate and 9.09 and
+9.19 mW at idle on the same windows. The figures come from zero-delay
+activity. A timed simulation of a 3 us full-rate window of 4096-QAM pairs
+with the typical corner's delays gave about 26% more power in total (A:
+26.2%, B: 27.8%), and about a third more in the lanes; the chip should
+allow for that glitch power in its budget. Leakage was taken at the
+typical corner only.
+
+The static IR drop at full-rate power is 0.064% (A) and 0.079% (B) of the
+supply from sign-off's power of the full-rate window, with every TopMetal1
+strap taken as an ideal supply. With the macros counted exactly the block
+draws 22% more at full rate, which scales the drop to about 0.08% and
+0.10%. The chip adds the drop of its own grid down to the TopMetal1 straps,
+whose share of the 3% limit is the remaining 2.9%.
+
 What is not done or not checked
 -------------------------------
 

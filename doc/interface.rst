@@ -4,7 +4,11 @@ Nairobi-RXDM interface
 This page gives what is seen at the ports and through the register port of
 both parts, ``rxdm`` with one lane and ``rxdm_2lane`` with two. They have the
 same ports and registers, and where their cycle figures differ the text names
-the part. The function behind it is in :doc:`spec`.
+the part. Release 2.1 of the two-lane part lowers its power and changes
+nothing on this page but the value of ``RELEASE``: its twelve bench runs give
+the same ``symbol_cycles`` (1,024) and ``fc_to_payload_cycles`` (1), the same
+host-wait bound and the same ``fft_ready`` cases as release 2.0. The function
+behind it is in :doc:`spec`.
 
 Ports
 -----
@@ -222,9 +226,9 @@ earlier releases ``0x0002`` is unmapped and reads 0.
    * - ``0x0002``
      - ``RELEASE``
      - read only (from release 1.3)
-     - 31:0 the release, ``0x00000013`` in release 1.3 and ``0x00000020`` in
-       the two-lane part (release 2.0)
-     - ``0x00000013``, ``0x00000020``
+     - 31:0 the release, ``0x00000013`` in release 1.3, ``0x00000020`` in
+       the two-lane part's release 2.0 and ``0x00000021`` in its release 2.1
+     - ``0x00000013``, ``0x00000020``, ``0x00000021``
    * - ``0x0010`` + ``i``, ``i`` = 0 to 15
      - ``SLOT``\ ``i``
      - read, write

@@ -1,6 +1,76 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is the two-lane part with its power lowered, a drop-in
+replacement for release 2.0 in each revision. Its function, ports, outline,
+pins, supply straps, keep-out and abstract are 2.0's, and ``RELEASE`` reads
+0x00000021 (:doc:`spec`, Power of the two-lane part). Its sources are
+release 2.0's with ``two_lane/power_bench.patch``,
+``two_lane/release_2_1_bench.patch`` and ``two_lane/rxdm_2lane_power.patch``,
+which ``make PART=2lane_power`` applies to a copy. Revision A was
+resynthesized and laid out in 2.0's outline, and revision B from A's netlist
+in 2.0's narrower outline.
+
+Release 2.1 is commit RELEASE_2_1_COMMIT. Both revisions gave ``SIGNOFF PASS``
+(30 checks each, with ``[frozen]`` ports, pins, pin order and outline
+against 2.0's final DEF of the same revision) in the working build
+(``runs/15_release_2_1.rst``), where every figure below comes from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup slack, slow corner
+     - +0.901 ns
+     - +1.040 ns
+   * - hold slack, fast corner
+     - +0.084 ns
+     - +0.084 ns
+   * - scan shift setup, slow corner
+     - +4.034 ns
+     - +3.074 ns
+   * - ``symbol_cycles``, ``fc_to_payload_cycles``
+     - 1,024, 1
+     - same netlist
+   * - cells at synthesis, placed cells
+     - 40,121, 55,788
+     - 40,121, 56,675
+   * - power at full rate, typical corner, SRAMs counted exactly
+     - 41.61 mW (2.0: 48.72 mW)
+     - 41.40 mW (2.0: 49.10 mW)
+   * - power at idle with both clocks running
+     - 2.65 mW (2.0: 9.09 mW)
+     - 2.55 mW (2.0: 9.19 mW)
+   * - power, whole ``workload`` run, sign-off's figure
+     - 17.89 mW
+     - 17.71 mW
+   * - static IR drop, whole run
+     - 0.064%
+     - 0.070%
+
+The hand-off of each revision is its views folder
+(``build/rxdm_2lane_power/views`` and ``build/rxdm_2lane_revb_power/views``),
+with the same files and names as release 2.0's, so the chip swaps the views
+and nothing else. The project's own checks are release 2.0's, with the scan
+capture through every clock gate and the exact SRAM power added.
+
+Open items of the release:
+
+* Sign-off's power check takes each SRAM's enables as independent, and in
+  this release the enables move together, so it counts the SRAMs at about
+  two fifths of their power at full rate. ``make macro-power`` counts them
+  edge by edge and stands in for that share; the goals of the release's
+  configurations are on sign-off's own figures.
+* One control mutant survives: an extra estimate read for a pair of two
+  unused carriers, which shows only in ``host_rdata`` during a write's
+  acknowledge, a value that :doc:`interface` leaves undefined.
+* The fresh-clone runs of the release have not been made yet.
+
 Release 2.0
 -----------
 

@@ -313,6 +313,52 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - 0
      - unchanged
      - ``12_release_2_0.rst``
+   * - release 2.0, power by window (full rate, map loading, idle) and the
+       whole run, revisions A and B
+     - b9f28ec, on release 2.0's layouts
+     - power and IR only: full rate 47.67 and 48.05 mW, idle 9.09 and
+       9.19 mW, whole run 29.57 and 29.81 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``13_power_2_0.rst``
+   * - release 2.1, first layouts of both revisions in 2.0's outline
+     - 1d5df1d
+     - final, ``[frozen]`` outline and pins as 2.0's
+     - +0.901, +1.040
+     - 0
+     - +0.084, +0.084
+     - 0
+     - 0
+     - 895,058 (A)
+     - ``15_release_2_1.rst``
+   * - release 2.1, power by window on both revisions, and the SRAMs
+       counted edge by edge
+     - 1d5df1d, macro count at 04da932
+     - full rate 41.61 and 41.40 mW with the SRAMs exact (sign-off 34.05
+       and 33.84), idle 2.65 and 2.55 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``15_release_2_1.rst``
+   * - release 2.1, sign-off of both revisions in the working build
+     - 247a224
+     - ``SIGNOFF PASS`` for ``rxdm_2lane_power`` and
+       ``rxdm_2lane_revb_power``; the first run of A was stopped by the
+       machine running out of memory
+     - +0.901, +1.040
+     - 0
+     - +0.084, +0.084
+     - 0
+     - 0
+     - 895,058 (A)
+     - ``15_release_2_1.rst``
    * - scan capture of releases 2.0 and 2.1, revisions A and B
      - b5dbbd4
      - final netlists, ``scan capture: PASS`` on all four with 134 to 144

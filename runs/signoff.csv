@@ -29,6 +29,27 @@ rxdm_2lane,setup_slack_ns,0.732683
 rxdm_2lane,synth_cells,41317
 rxdm_2lane,timed_endpoints,32172
 rxdm_2lane,wire_length_um,2.96772e+06
+rxdm_2lane_power,bench_fc_to_payload_cycles,1
+rxdm_2lane_power,bench_full_end_ns,301046
+rxdm_2lane_power,bench_full_start_ns,103895
+rxdm_2lane_power,bench_idle_end_ns,147806
+rxdm_2lane_power,bench_idle_start_ns,80647
+rxdm_2lane_power,bench_maps_end_ns,103828
+rxdm_2lane_power,bench_maps_start_ns,228
+rxdm_2lane_power,bench_symbol_cycles,1024
+rxdm_2lane_power,cell_area_um2,895058
+rxdm_2lane_power,core_area_um2,3.75642e+06
+rxdm_2lane_power,die_area_um2,3.84129e+06
+rxdm_2lane_power,excepted_endpoints,2442
+rxdm_2lane_power,exceptions,16
+rxdm_2lane_power,hold_slack_ns,0.083554
+rxdm_2lane_power,max_delays_ns,8.5
+rxdm_2lane_power,period_ns,8.51
+rxdm_2lane_power,power_mw,17.8852
+rxdm_2lane_power,setup_slack_ns,0.900654
+rxdm_2lane_power,synth_cells,40121
+rxdm_2lane_power,timed_endpoints,32230
+rxdm_2lane_power,wire_length_um,2.92833e+06
 rxdm_2lane_revb,bench_fc_to_payload_cycles,1
 rxdm_2lane_revb,bench_symbol_cycles,1024
 rxdm_2lane_revb,cell_area_um2,909336

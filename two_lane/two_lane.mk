@@ -81,7 +81,7 @@ PART_CHECK_VARS = RTL="$(RTL)" XCHECK_NETLIST=$(SYNTH_NETLIST) BENCH_FILES=$(PAR
 # Equivalence of the routed netlist with the part's RTL, scan held off, in two steps: the
 # synthesized netlist against the RTL from the resets, then the routed netlist against the
 # synthesized one register by register. The direct proof ran out of its time on the lanes.
-.PHONY: part-synth-equiv part-equiv part-picture part-signoff
+.PHONY: part-synth-equiv part-equiv part-picture part-checks part-signoff
 part-synth-equiv: $(SYNTH_NETLIST)
 	@mkdir -p $(PART_DIR)/logs
 	$(call equiv_run,$(SYNTH_NETLIST),build/equiv/2lane_synth,$(SYNTH_DIR)/stages,$(PART_DIR)/logs/synth_equiv.log,$(PART_DESIGN))
@@ -94,20 +94,25 @@ part-equiv: part-synth-equiv
 part-picture:
 	python3 scripts/spare_png.py $(BUILD)/final.def $(BUILD)/spares.png --plan $(BUILD)/spare_plan.json
 
+# The project's own checks on both revisions of the part, after sign-off
+part-checks:
+	$(MAKE) PART=$(PART) $(PART_CHECKS)/xcheck_tb.sv $(PART_CHECKS)/last_pair_check.sv
+	$(MAKE) PART=$(PART) REV=A $(PART_CHECK_VARS) floorplan-check floorplan-check-bad spare-check spare-check-bad \
+	  scan-shift scan-capture scan-capture-bad xcheck clock-report pins read-check eco-rule-check part-equiv views-bad \
+	  part-picture
+	$(MAKE) PART=$(PART) REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift scan-capture clock-report \
+	  part-equiv
+
 ifeq ($(PART),2lane)
 part-signoff:
 	$(MAKE) PART=2lane REV=A views
 	$(MAKE) PART=2lane REV=B views
 	signoff run signoff/rxdm_2lane.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/rxdm_2lane_revb.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) PART=2lane $(PART_CHECKS)/xcheck_tb.sv $(PART_CHECKS)/last_pair_check.sv
-	$(MAKE) PART=2lane REV=A $(PART_CHECK_VARS) floorplan-check floorplan-check-bad spare-check spare-check-bad \
-	  scan-shift scan-capture scan-capture-bad xcheck clock-report pins read-check eco-rule-check part-equiv views-bad \
-	  part-picture
-	$(MAKE) PART=2lane REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift scan-capture clock-report \
-	  part-equiv
+	$(MAKE) PART=2lane part-checks
 else
-# Release 2.1 keeps release 2.0's outline and pins, which [frozen] compares with 2.0's final DEFs
+# Release 2.1 keeps release 2.0's outline and pins, which [frozen] compares with 2.0's final DEFs,
+# and its power is taken by window with the SRAM macros counted edge by edge.
 part-signoff:
 	$(MAKE) PART=2lane REV=A final
 	$(MAKE) PART=2lane REV=B final
@@ -115,12 +120,7 @@ part-signoff:
 	$(MAKE) PART=2lane_power REV=B views
 	signoff run signoff/rxdm_2lane_power.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/rxdm_2lane_revb_power.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) PART=2lane_power $(PART_CHECKS)/xcheck_tb.sv $(PART_CHECKS)/last_pair_check.sv
-	$(MAKE) PART=2lane_power REV=A $(PART_CHECK_VARS) floorplan-check floorplan-check-bad spare-check spare-check-bad \
-	  scan-shift scan-capture scan-capture-bad xcheck clock-report pins read-check eco-rule-check part-equiv views-bad \
-	  part-picture
-	$(MAKE) PART=2lane_power REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift scan-capture \
-	  clock-report part-equiv
+	$(MAKE) PART=2lane_power part-checks
 	$(MAKE) -j 3 PART=2lane_power power-windows
 	$(MAKE) -j 2 PART=2lane_power REV=A macro-power macro-power-bad
 	$(MAKE) -j 2 PART=2lane_power REV=B macro-power
