@@ -65,6 +65,27 @@ rxdm_2lane_revb,setup_slack_ns,0.938127
 rxdm_2lane_revb,synth_cells,41317
 rxdm_2lane_revb,timed_endpoints,32172
 rxdm_2lane_revb,wire_length_um,3.00164e+06
+rxdm_2lane_revb_power,bench_fc_to_payload_cycles,1
+rxdm_2lane_revb_power,bench_full_end_ns,301046
+rxdm_2lane_revb_power,bench_full_start_ns,103895
+rxdm_2lane_revb_power,bench_idle_end_ns,147806
+rxdm_2lane_revb_power,bench_idle_start_ns,80647
+rxdm_2lane_revb_power,bench_maps_end_ns,103828
+rxdm_2lane_revb_power,bench_maps_start_ns,228
+rxdm_2lane_revb_power,bench_symbol_cycles,1024
+rxdm_2lane_revb_power,cell_area_um2,903355
+rxdm_2lane_revb_power,core_area_um2,3.35479e+06
+rxdm_2lane_revb_power,die_area_um2,3.4343e+06
+rxdm_2lane_revb_power,excepted_endpoints,2442
+rxdm_2lane_revb_power,exceptions,16
+rxdm_2lane_revb_power,hold_slack_ns,0.084195
+rxdm_2lane_revb_power,max_delays_ns,8.5
+rxdm_2lane_revb_power,period_ns,8.51
+rxdm_2lane_revb_power,power_mw,17.7055
+rxdm_2lane_revb_power,setup_slack_ns,1.04049
+rxdm_2lane_revb_power,synth_cells,40121
+rxdm_2lane_revb_power,timed_endpoints,32230
+rxdm_2lane_revb_power,wire_length_um,2.9638e+06
 rxdm_eco1,bench_fc_to_payload_cycles,1
 rxdm_eco1,bench_symbol_lane_cycles,2047
 rxdm_eco1,cell_area_um2,709118
