@@ -14,10 +14,12 @@ which ``make PART=2lane_power`` applies to a copy. Revision A was
 resynthesized and laid out in 2.0's outline, and revision B from A's netlist
 in 2.0's narrower outline.
 
-Release 2.1 is commit RELEASE_2_1_COMMIT. Both revisions gave ``SIGNOFF PASS``
-(30 checks each, with ``[frozen]`` ports, pins, pin order and outline
-against 2.0's final DEF of the same revision) in the working build
-(``runs/15_release_2_1.rst``), where every figure below comes from.
+Release 2.1 is commit b271fab. Both revisions gave ``SIGNOFF PASS`` (30
+checks each, with ``[frozen]`` ports, pins, pin order and outline against
+2.0's final DEF of the same revision) in the working build of commit
+247a224, where every figure below comes from, and again in a fresh clone
+with an empty build folder, by ``make signoff-2lane-power``, with every
+record item equal to the working build's (``runs/15_release_2_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +71,8 @@ Open items of the release:
 * One control mutant survives: an extra estimate read for a pair of two
   unused carriers, which shows only in ``host_rdata`` during a write's
   acknowledge, a value that :doc:`interface` leaves undefined.
-* The fresh-clone runs of the release have not been made yet.
+* The run with the kit's extra DRC rules has no verdict yet on either
+  revision of this release (``runs/15_release_2_1.rst``, Extra DRC rules).
 
 Release 2.0
 -----------

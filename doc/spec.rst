@@ -826,5 +826,12 @@ change below is made where the power is spent.
 Release 2.1 has 87 clock gates, 25 more than 2.0, and 97.6% of the flops sit
 behind one (84.2% in 2.0). Each gate opens while its own unit holds valid
 data or pending work, as the other gates do, and ``scan_en`` opens every
-gate. Synthesis gives 40,129 cells, 1,196 fewer than 2.0, since a gated
-register needs no load mux.
+gate. Synthesis gives 40,129 instances with the eight SRAMs (40,121 cells
+in sign-off's count), 1,196 fewer than 2.0, since a gated register needs no
+load mux.
+
+With these changes revision A takes 41.6 mW at full rate and 2.65 mW at
+idle, with the SRAMs counted edge by edge, against 48.7 mW and 9.09 mW in
+release 2.0 on the same windows: 14.6% less at full rate, and idle at 6.4%
+of full rate (``runs/15_release_2_1.rst``, which gives revision B, the
+figure that each change moved and the runs that made them).

@@ -214,12 +214,14 @@ here, because the window holds only 4096-QAM pairs with every carrier used.
 Sign-off
 --------
 
-``signoff run signoff/rxdm_2lane_power.toml --record`` and
-``signoff/rxdm_2lane_revb_power.toml --record`` in the working build of
-commit 247a224 gave::
+``signoff run signoff/rxdm_2lane_power.toml --record`` in the working
+build of commit 247a224, and ``signoff/rxdm_2lane_revb_power.toml
+--record`` in the clean build below (in the working build, B's run
+without ``--record`` passed 30 checks; its record run did not finish),
+gave::
 
     SIGNOFF PASS rxdm_2lane_power: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF PASS rxdm_2lane_revb_power: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS rxdm_2lane_revb_power: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 Each configuration's ``[frozen]`` table holds the ports, pin shapes, pin
 order and outline to release 2.0's final DEF of the same revision, and
@@ -354,14 +356,74 @@ is 99.5% of lines and 99.0% of branches.
 Extra DRC rules
 ---------------
 
-EXTRA_DRC_SECTION
+The sign-off configurations leave out the kit's extra DRC rules. ``make
+PART=2lane REV=A extra-drc`` (and ``PART=2lane_power``, ``REV=B``) runs
+sign-off's DRC with them, on one core, from a copy of each configuration
+without that setting, on the clean builds' layouts above:
+
+.. code-block:: text
+
+   PASS  drc   deck: ran 862 KLayout rules   14,697 s   (release 2.0, revision A)
+   PASS  drc   deck: ran 862 KLayout rules   13,305 s   (release 2.0, revision B)
+
+The run on release 2.1's revision A had passed the maximal rule set with 0
+violations (12,141 s) and was in its last decks when this record was
+written, and the run on revision B, started two hours later, was in the
+maximal rule set; neither has a verdict here. The finished runs found 0
+violations of the kit's maximal rule set (``Number of DRC
+errors for maximum rule set: 0`` in the deck's log). The runs shared the
+machine with the clean builds, which slowed them.
+
+Clean builds
+------------
+
+Every part was built again in fresh clones with empty build folders and an
+empty home, side by side on one machine, with the thread counts of
+``tools/tools.mk``:
+
+* Release 2.1, clone of commit 15d9c2a: ``make PART=2lane REV=A final`` and
+  ``REV=B`` (release 2.0's layouts, which ``[frozen]`` reads), then ``make
+  PART=2lane_power REV=A views`` and ``REV=B``: 4,167 s. Sign-off of
+  revision B with ``--record`` wrote its row of ``signoff.csv`` (commit
+  b271fab, which changes no stage input). The clone was brought to b271fab
+  and ``make signoff-2lane-power`` found every stage up to date and ran
+  both sign-offs, every own check, the power windows and the SRAMs counted
+  edge by edge: exit 0 after 10,130 s (the record run of B before it: 1,695 s).
+* Release 2.0, clone of commit 15d9c2a: ``make signoff-2lane``, exit 0
+  after 6,501 s, with ``SIGNOFF PASS`` on both revisions and every own
+  check passing. Both final DEFs are byte-identical to those that a third
+  clone, of release 2.0's commit 85f0b9e, built with ``make PART=2lane
+  REV=A final`` and ``REV=B``.
+* Releases 1.0 to 1.3, clone of commit 15d9c2a: ``make signoff-1lane``,
+  which the floorplan script's new setting called for: exit 0 after
+  18,605 s, with ``SIGNOFF PASS`` on all eight layouts, record 17 of 17 on each, and every own check
+  passing, its runs on broken inputs failing as they must. Every final DEF
+  is byte-identical to those that a fourth clone, of release 1.3's commit
+  a3aa45d, built with ``make REV=A views``, ``REV=B`` and each ``ECO``.
+* ``.ci/run`` in a clone of b271fab with an empty home, which runs ``make
+  ci``: exit 0 after 1,320 s.
+
+::
+
+    SIGNOFF PASS rxdm_2lane_power: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS rxdm_2lane_revb_power: 30 passed; not applicable: lock, rebuilt, levels, faults
+    PASS  record       23 of 23 items passed, 0 s   (each revision)
+
+Each record item passed, so the clean build's figures are the working
+build's above. The own checks gave the same figures (49.06% and 55.35%
+utilization, farthest flop 197.6 and 198.5 um, the pins of B against A as
+above), the six window runs the same power in every digit given above, and ``make
+macro-power`` the same exact figures (41.613 and 41.396 mW at full rate).
+The layout picture of revision A is byte-identical to the working build's.
+Sign-off's lock check, which passed in the working build, was not
+applicable in the clones.
 
 Not run
 -------
 
-The fresh-clone runs of ``make signoff-2lane-power`` and ``make
-signoff-2lane`` were not made in this record. The floorplan script took a
-setting for the frozen outline (commit 0c74c73), which is an input of every
-floorplan stage, so the one-lane releases need their fresh-clone run again.
-The glitch estimate was taken at the typical corner only, and the scan-shift
-power with sign-off's way of weighing the macros' enables.
+The glitch estimate was taken at the typical corner only, and the
+scan-shift power with sign-off's way of weighing the macros' enables.
+Release 2.0's window runs, power by unit, scan-shift power and glitch
+estimate were made in the working build only (``13_power_2_0.rst``), and the
+glitch estimate, scan-shift power, clock-gate and unit figures of 2.1 too:
+the clean build ran 2.1's window runs and the SRAMs counted edge by edge.

@@ -11,7 +11,10 @@ paths, the causes and the fixes.
 
 Besides the records, this folder holds generated files: the layout pictures
 (``layout_a.png`` by ``scripts/layout_png.py``, ``layout_a_eco1.png`` by
-``scripts/eco_png.py``, ``layout_a_metal1.png`` by ``scripts/spare_png.py``,
+``scripts/eco_png.py``, ``layout_a_metal1.png``, ``layout_2lane_a.png`` and
+``layout_2lane_power_a.png`` by ``scripts/spare_png.py`` (``make
+part-picture`` writes the last two as ``spares.png`` in the build of
+releases 2.0 and 2.1, revision A),
 and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3's change onto spares
 (``spare_map_a.json`` and ``spare_map_b.json``, written by
 ``scripts/eco_patch.py`` as ``spare_map.json`` in each revision's build), and
@@ -370,3 +373,48 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      -
      -
      - ``14_scan_capture.rst``
+   * - release 2.1, clean clone: both layouts from an empty build folder,
+       then ``make signoff-2lane-power``
+     - 15d9c2a for the build, b271fab for sign-off, own checks and power
+     - ``SIGNOFF PASS`` for both revisions, record 23 of 23 each, every own
+       check passed; 4,167 s and 10,130 s
+     - +0.901, +1.040
+     - 0
+     - +0.084, +0.084
+     - 0
+     - 0
+     - 895,058 (A)
+     - ``15_release_2_1.rst``
+   * - release 2.0, clean clone, ``make signoff-2lane``
+     - 15d9c2a
+     - ``SIGNOFF PASS`` for both revisions, every own check passed,
+       6,501 s; final DEFs as a build of 85f0b9e
+     - +0.733, +0.938
+     - 0
+     - +0.082, +0.079
+     - 0
+     - 0
+     - 901,969 (A)
+     - ``15_release_2_1.rst``
+   * - releases 1.0 to 1.3, ``make signoff-1lane`` in a clean clone
+     - 15d9c2a
+     - ``SIGNOFF PASS`` for all eight layouts, own checks passed, 18,605 s;
+       every final DEF as a build of a3aa45d
+     - +0.945, +0.329
+     - 0
+     - +0.100, +0.101
+     - 0
+     - 0
+     - unchanged
+     - ``15_release_2_1.rst``
+   * - the kit's extra DRC rules on the layouts of 2.0 and 2.1
+     - 15d9c2a, clean builds
+     - ``PASS drc`` with 862 rules on 2.0 A and B (14,697 s, 13,305 s);
+       2.1 A and B without a verdict yet
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``15_release_2_1.rst``
