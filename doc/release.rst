@@ -71,8 +71,8 @@ Open items of the release:
 * One control mutant survives: an extra estimate read for a pair of two
   unused carriers, which shows only in ``host_rdata`` during a write's
   acknowledge, a value that :doc:`interface` leaves undefined.
-* The run with the kit's extra DRC rules has no verdict yet on either
-  revision of this release (``runs/15_release_2_1.rst``, Extra DRC rules).
+* The run with the kit's extra DRC rules passed on revision A and has no
+  verdict yet on revision B (``runs/15_release_2_1.rst``, Extra DRC rules).
 
 Release 2.0
 -----------

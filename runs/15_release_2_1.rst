@@ -365,12 +365,11 @@ without that setting, on the clean builds' layouts above:
 
    PASS  drc   deck: ran 862 KLayout rules   14,697 s   (release 2.0, revision A)
    PASS  drc   deck: ran 862 KLayout rules   13,305 s   (release 2.0, revision B)
+   PASS  drc   deck: ran 862 KLayout rules   14,521 s   (release 2.1, revision A)
 
-The run on release 2.1's revision A had passed the maximal rule set with 0
-violations (12,141 s) and was in its last decks when this record was
-written, and the run on revision B, started two hours later, was in the
-maximal rule set; neither has a verdict here. The finished runs found 0
-violations of the kit's maximal rule set (``Number of DRC
+The run on release 2.1's revision B, started two hours after the others
+for want of memory, was still in the maximal rule set when this record was
+written and has no verdict here. The finished runs found 0 violations of the kit's maximal rule set (``Number of DRC
 errors for maximum rule set: 0`` in the deck's log). The runs shared the
 machine with the clean builds, which slowed them.
 
