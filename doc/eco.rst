@@ -475,7 +475,9 @@ What was not checked for releases 1.2 and 1.3
 * The timing stage of the metal-only flow times the slow and fast corners.
   The clock slew at the typical corner, which sign-off limits to 150 ps, is
   judged by sign-off alone.
-* The kit's extra DRC rules were not run on the 1.2 layouts. They passed on
-  both 1.3 layouts (``runs/10_release_1_3.rst``).
+* The kit's extra DRC rules are not part of the routine sign-off runs.
+  Separate runs with them passed on both 1.2 layouts
+  (``runs/08_spares.rst``) and on both 1.3 layouts
+  (``runs/10_release_1_3.rst``).
 * The mask check compares texts only by their count on each layer, so a
   label moved inside a cell is not seen. LVS checks the labels.

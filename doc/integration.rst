@@ -552,12 +552,11 @@ What is not done or not checked
      - Routine sign-off runs leave them out at this size, since they run for
        two to four hours on one core. A separate run with them passed on both
        release 1.0 layouts (``runs/05_release.rst``), on both release
-       1.1 layouts (``runs/07_release_1_1.rst``) and on both release 1.3
-       layouts (``runs/10_release_1_3.rst``), on both release 2.0 layouts and
-       on release 2.1's revision A; on revision B of 2.1 it has no verdict
-       yet
-       (``runs/15_release_2_1.rst``). It was not run on release 1.2, whose
-       base layers 1.3 keeps.
+       1.1 layouts (``runs/07_release_1_1.rst``), on both release 1.2
+       layouts (``runs/08_spares.rst``), on both release 1.3 layouts
+       (``runs/10_release_1_3.rst``), on both release 2.0 layouts and on
+       release 2.1's revision A; on revision B of 2.1 it has no verdict yet
+       (``runs/15_release_2_1.rst``).
    * - IR drop from the chip's supplies
      - The block's drop is taken with ideal TopMetal1 straps.
    * - ``clk_host`` above 50 MHz

@@ -152,7 +152,9 @@ Open items of the release:
   read-check`` holds the rule that makes it harmless.
 * A direct proof of the routed netlist against the RTL ran out of its 600 s
   on the lanes, so the equivalence is shown in the two steps above.
-* The kit's extra DRC rules were not run on the part.
+* The kit's extra DRC rules are not part of the routine sign-off runs. A
+  separate run with them passed on both layouts of a clean build (862
+  rules, no marker; ``runs/15_release_2_1.rst``, Extra DRC rules).
 * The part's spare groups take 1.46% of the logic area, above the 1% of
   release 1.2's rule, because each holds four NAND2 and four NOR2.
 * The part's RTL modules ``rxdm_regs``, ``rxdm_input`` and ``rxdm_tmap``
@@ -235,8 +237,8 @@ Both layouts gave ``SIGNOFF PASS`` with ``[frozen]`` against release 1.1
 goal, and the project's own checks passed on them, in the working build
 (``runs/08_spares.rst``) and in the clean build of release 1.3
 (``runs/10_release_1_3.rst``). Release 1.2 ships as the base layers of 1.3,
-so it has no commit of its own. The kit's extra DRC rules were not run on
-it.
+so it has no commit of its own. A run with the kit's extra DRC rules
+passed on both layouts (862 rules, no marker; ``runs/08_spares.rst``).
 
 .. list-table::
    :header-rows: 1

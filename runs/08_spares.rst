@@ -126,9 +126,27 @@ rerouted nets slowed it was not traced. Revision A's IR drop fell from
 0.086% to 0.079% with no strap changed, and the cause was not traced either.
 Power rose by 3 uW on both revisions.
 
+Extra DRC rules
+---------------
+
+The sign-off configurations leave out the kit's extra DRC rules. ``make
+REV=A ECO=spare extra-drc`` and ``REV=B`` ran sign-off's DRC with them, on
+one core, from a copy of each 1.2 configuration without that setting, on
+the 1.2 layouts of a clean clone of commit 15d9c2a, whose final DEFs are
+byte for byte those of a build of a3aa45d (``runs/15_release_2_1.rst``,
+Clean builds). The two runs shared the machine with a third DRC run:
+
+.. code-block:: text
+
+   PASS  drc   deck: ran 862 KLayout rules    9,226 s   (release 1.2, revision A)
+   PASS  drc   deck: ran 862 KLayout rules    8,382 s   (release 1.2, revision B)
+
+Both found 0 violations of the kit's maximal rule set (``Number of DRC
+errors for maximum rule set: 0`` in the deck's log) and no marker in the
+wells, front-end and back-end decks.
+
 Not checked
 -----------
 
-* The extra DRC rules of the kit were not run on the 1.2 layouts.
 * No timing path through a spare is checked, since none is used; the spares'
   own arcs are timed only once release 1.3 connects some of them.

@@ -197,8 +197,9 @@ byte for byte this run's:
 
 The layer-by-layer comparison of this run's 1.3 GDS with the working
 build's (``scripts/mask_diff.py``) gave ``PASS no mask changed`` on both
-revisions, texts counted too. The extra rules were not run on the layouts of release 1.2, whose
-base layers release 1.3 keeps.
+revisions, texts counted too. The extra rules passed on the layouts of release 1.2, whose
+base layers release 1.3 keeps, in a later run on a clean build of 15d9c2a
+(``runs/08_spares.rst``, Extra DRC rules).
 
 Not checked
 -----------

@@ -418,3 +418,13 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - 0
      -
      - ``15_release_2_1.rst``
+   * - the kit's extra DRC rules on the layouts of 1.2
+     - 15d9c2a, clean build
+     - ``PASS drc`` with 862 rules on A and B (9,226 s, 8,382 s)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``08_spares.rst``
