@@ -28,6 +28,11 @@ window runs) dumps every macro pin over the window's bench run and charges
 each clock edge the energy of the state that its enables actually hold.
 The "exact" column replaces sign-off's macro figure with that one. Its pin
 activity equals sign-off's to the last digit on all 100 one-bit macro pins.
+Sign-off's power check was run once more, alone, on revision B's full-rate
+window in the clean build of b271fab (``signoff run
+signoff/windows/rxdm_2lane_revb_power_full.toml --only power``, sign-off
+1.6d, 235 s): 33.835 mW, of which 5.164 mW is the macros, the same figures
+as before, so it still weighs the enables as independent.
 
 .. list-table:: Power by window, typical corner (mW)
    :header-rows: 1
