@@ -71,8 +71,9 @@ Open items of the release:
 * One control mutant survives: an extra estimate read for a pair of two
   unused carriers, which shows only in ``host_rdata`` during a write's
   acknowledge, a value that :doc:`interface` leaves undefined.
-* The run with the kit's extra DRC rules passed on revision A and has no
-  verdict yet on revision B (``runs/15_release_2_1.rst``, Extra DRC rules).
+* The kit's extra DRC rules are not part of the routine sign-off runs. A
+  separate run with them passed on both layouts (862 rules, no marker;
+  ``runs/15_release_2_1.rst``, Extra DRC rules).
 
 Release 2.0
 -----------

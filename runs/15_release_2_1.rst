@@ -371,12 +371,15 @@ without that setting, on the clean builds' layouts above:
    PASS  drc   deck: ran 862 KLayout rules   14,697 s   (release 2.0, revision A)
    PASS  drc   deck: ran 862 KLayout rules   13,305 s   (release 2.0, revision B)
    PASS  drc   deck: ran 862 KLayout rules   14,521 s   (release 2.1, revision A)
+   PASS  drc   deck: ran 862 KLayout rules   10,570 s   (release 2.1, revision B)
 
-The run on release 2.1's revision B, started two hours after the others
-for want of memory, was still in the maximal rule set when this record was
-written and has no verdict here. The finished runs found 0 violations of the kit's maximal rule set (``Number of DRC
-errors for maximum rule set: 0`` in the deck's log). The runs shared the
-machine with the clean builds, which slowed them.
+The run on release 2.1's revision B was made later, in the same clone of
+b271fab on its signed-off layout (the DEF and GDS that sign-off's record
+run read, by their hashes), beside two DRC runs of release 1.2. Every run
+found 0 violations of the kit's maximal rule set (``Number of DRC errors
+for maximum rule set: 0`` in the deck's log) and no marker in the wells,
+front-end and back-end decks. The first three shared the machine with the
+clean builds, which slowed them.
 
 Clean builds
 ------------

@@ -408,9 +408,9 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - unchanged
      - ``15_release_2_1.rst``
    * - the kit's extra DRC rules on the layouts of 2.0 and 2.1
-     - 15d9c2a, clean builds
-     - ``PASS drc`` with 862 rules on 2.0 A and B and 2.1 A (14,697 s,
-       13,305 s, 14,521 s); 2.1 B without a verdict yet
+     - 15d9c2a, clean builds (2.1 B in the clone of b271fab)
+     - ``PASS drc`` with 862 rules on 2.0 A and B and 2.1 A and B
+       (14,697 s, 13,305 s, 14,521 s, 10,570 s)
      -
      -
      -
