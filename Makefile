@@ -13,17 +13,17 @@ ifeq ($(filter A B,$(REV)),)
 endif
 
 # PART=2lane builds the two-lane part, rxdm_2lane, from its own patched copy of the release 1.3
-# sources (two_lane/two_lane.mk), and PART=2lane_power its release 2.1. Without it the one-lane
-# part rxdm is built.
+# sources (two_lane/two_lane.mk), PART=2lane_power its release 2.1 and PART=2lane_fast its
+# release 3.0, the 133.3 MHz grade. Without it the one-lane part rxdm is built.
 PART ?=
 ifeq ($(PART),)
   TOP := rxdm
-else ifneq ($(filter 2lane 2lane_power,$(PART)),)
+else ifneq ($(filter 2lane 2lane_power 2lane_fast,$(PART)),)
   TOP := rxdm_2lane
 else
-  $(error PART must be empty, 2lane or 2lane_power)
+  $(error PART must be empty, 2lane, 2lane_power or 2lane_fast)
 endif
-BUILD := build/$(TOP)$(if $(filter B,$(REV)),_revb)$(if $(filter 2lane_power,$(PART)),_power)
+BUILD := build/$(TOP)$(if $(filter B,$(REV)),_revb)$(if $(filter 2lane_power,$(PART)),_power)$(if $(filter 2lane_fast,$(PART)),_fast)
 CONFIG := signoff/$(notdir $(BUILD)).toml
 
 # Each later release starts from revision REV's routed database of the one before: the
@@ -41,8 +41,17 @@ else ifneq ($(ECO),)
   $(error ECO must be empty, eco1, spare or metal1)
 endif
 
+# Constraints by mode. The mode files take clk_core's period and the bounds that follow from it
+# from a clock grade's variable set; the 133.3 MHz grade's entry files read its own set first.
+ifeq ($(PART),2lane_fast)
+FUNC_SDC := constraints/rxdm_fast_func.sdc
+SHIFT_SDC := constraints/rxdm_fast_shift.sdc
+SDC_SOURCES := constraints/grade_133mhz.tcl constraints/rxdm_func.sdc constraints/rxdm_shift.sdc
+else
 FUNC_SDC := constraints/rxdm_func.sdc
 SHIFT_SDC := constraints/rxdm_shift.sdc
+SDC_SOURCES := constraints/grade_117mhz.tcl
+endif
 SIGNOFF_JOBS := 8
 
 ifeq ($(PART),)
@@ -65,7 +74,7 @@ export SDC_SHIFT := $(CURDIR)/$(SHIFT_SDC)
 export THREADS := $(PNR_THREADS)
 export NETLIST := $(CURDIR)/$(SYNTH_NETLIST)
 
-.PHONY: all synth floorplan pdn place cts route eco final views extra-drc signoff signoff-1lane signoff-2lane signoff-2lane-power release-signoff floorplan-check floorplan-check-bad bench early ci equiv clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final views extra-drc signoff signoff-1lane signoff-2lane signoff-2lane-power signoff-2lane-fast release-signoff floorplan-check floorplan-check-bad bench early ci equiv clean FORCE
 all: final
 
 # Content stamps
@@ -78,8 +87,8 @@ define stamp
 endef
 
 # Synthesis
-$(SYNTH_DIR)/synth.inputs: $(SYNTH_DEPS) $(FUNC_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(SYNTH_STAMPED) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_VERSION))
+$(SYNTH_DIR)/synth.inputs: $(SYNTH_DEPS) $(FUNC_SDC) $(SDC_SOURCES) tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH_STAMPED) $(FUNC_SDC) $(SDC_SOURCES) tools/synth.tcl,$(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
@@ -90,12 +99,16 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 synth: $(SYNTH_NETLIST)
 
 # Layout stages
-FLOW_COMMON := flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC) $(if $(PART),flow/rxdm_2lane.tcl)
+FLOW_COMMON := flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_SOURCES) $(if $(PART),flow/rxdm_2lane.tcl)
 
-# Settings of a later release of the part, read after the part's own
+# Settings of a later release of the part, read after the part's own; those of release 3.0 read
+# release 2.1's first.
 ifeq ($(PART),2lane_power)
 FLOW_COMMON += flow/rxdm_2lane_power.tcl
 export PART_SETTINGS := $(CURDIR)/flow/rxdm_2lane_power.tcl
+else ifeq ($(PART),2lane_fast)
+FLOW_COMMON += flow/rxdm_2lane_power.tcl flow/rxdm_2lane_fast.tcl
+export PART_SETTINGS := $(CURDIR)/flow/rxdm_2lane_fast.tcl
 else
 unexport PART_SETTINGS
 endif
@@ -171,12 +184,16 @@ signoff:
 	$(MAKE) signoff-1lane
 	$(MAKE) signoff-2lane
 	$(MAKE) signoff-2lane-power
+	$(MAKE) signoff-2lane-fast
 
 signoff-2lane:
 	$(MAKE) PART=2lane part-signoff
 
 signoff-2lane-power:
 	$(MAKE) PART=2lane_power part-signoff
+
+signoff-2lane-fast:
+	$(MAKE) PART=2lane_fast part-signoff
 
 # Release 1.0 first, then the functional ECO on its databases (1.1), the spare cells (1.2) and the
 # metal-only change on them (1.3)

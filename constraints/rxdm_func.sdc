@@ -1,6 +1,11 @@
 # rxdm functional mode
 
-set core_period 8.51
+# clk_core's period and the bounds that follow from it are the clock grade's. A grade's entry file
+# (constraints/rxdm_fast_func.sdc, constraints/rxdm_fast_shift.sdc) reads its variable set first;
+# without one, the 117.5 MHz grade's is read here.
+if {![info exists clock_grade]} {
+  source constraints/grade_117mhz.tcl
+}
 set host_period 20.0
 
 # clocks
@@ -84,16 +89,16 @@ set_output_delay {*}$host -min 0.0 [get_ports {scan_out[8]}]
 # resets
 set resets [get_ports {rst_core_n rst_host_n}]
 # Resets are asserted asynchronously and reach only their synchronizers, so only their delay is bounded.
-set_max_delay 8.5 -ignore_clock_latency -from $resets
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from $resets
 
 # clk_core and clk_host crossings
 # Every crossing from clk_core passes a synchronizer or a held bus, so only its delay is bounded.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
 # The clocks are asynchronous, so a crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
 # Every crossing from clk_host passes a synchronizer or a held bus, so only its delay is bounded.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
 # The clocks are asynchronous, so a crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]

@@ -1,5 +1,12 @@
 # rxdm scan shift mode
 
+# clk_core's period and the bounds that follow from it are the clock grade's. A grade's entry file
+# (constraints/rxdm_fast_func.sdc, constraints/rxdm_fast_shift.sdc) reads its variable set first;
+# without one, the 117.5 MHz grade's is read here.
+if {![info exists clock_grade]} {
+  source constraints/grade_117mhz.tcl
+}
+
 set shift_period 40.0
 set budget [expr {0.25 * $shift_period}]
 
@@ -70,16 +77,16 @@ set_output_delay {*}$host -min 0.0 [get_ports {scan_out[8]}]
 # resets
 set resets [get_ports {rst_core_n rst_host_n}]
 # In test mode the resets bypass their synchronizers and reach the flops directly, so their delay is bounded as in functional mode.
-set_max_delay 8.5 -ignore_clock_latency -from $resets
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
 # The tester changes the resets only while the clocks are stopped, so they have no hold check.
 set_false_path -hold -from $resets
 
 # clk_core and clk_host crossings
 # Every crossing from clk_core passes a synchronizer or a held bus, so only its delay is bounded.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_host]
 # The two clock ports are driven independently, so a crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
 # Every crossing from clk_host passes a synchronizer or a held bus, so only its delay is bounded.
-set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_core]
 # The two clock ports are driven independently, so a crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]

@@ -30,8 +30,8 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(ECO_RELEASE_RTL))
 
-$(ECO_SYNTH_DIR)/synth.inputs: $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_VERSION))
+$(ECO_SYNTH_DIR)/synth.inputs: $(ECO_DESIGN) $(FUNC_SDC) $(SDC_SOURCES) tools/synth.tcl FORCE
+	$(call stamp,$(ECO_RTL) $(FUNC_SDC) $(SDC_SOURCES) tools/synth.tcl,$(SYNTH_VERSION))
 
 $(ECO_SYNTH): $(ECO_SYNTH_DIR)/synth.inputs
 	rm -rf $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/reports

@@ -13,8 +13,8 @@ metal1-source: $(METAL_DESIGN)
 METAL_SYNTH_DIR := $(METAL_DIR)/synth
 METAL_SYNTH := $(METAL_SYNTH_DIR)/$(TOP).v
 
-$(METAL_SYNTH_DIR)/synth.inputs: $(METAL_DESIGN) $(FUNC_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(METAL_RTL) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_VERSION))
+$(METAL_SYNTH_DIR)/synth.inputs: $(METAL_DESIGN) $(FUNC_SDC) $(SDC_SOURCES) tools/synth.tcl FORCE
+	$(call stamp,$(METAL_RTL) $(FUNC_SDC) $(SDC_SOURCES) tools/synth.tcl,$(SYNTH_VERSION))
 
 $(METAL_SYNTH): $(METAL_SYNTH_DIR)/synth.inputs
 	rm -rf $(METAL_SYNTH_DIR)/stages $(METAL_SYNTH_DIR)/reports

@@ -130,6 +130,9 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.15
 set sram_clock_margin 0.15
+set sram_pull_steps 3
+set sram_trims 0
+set sram_trim_buffer sg13g2_buf_2
 set setup_margin 0.0
 set hold_margin 0.1
 

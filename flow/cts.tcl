@@ -12,8 +12,9 @@ repair_clock_nets
 
 # SRAM clock pins no later than their read registers
 # The read path leaves under 1 ns after the macro's clock-to-output, so each SRAM clock pin
-# is moved up the tree until it leads its read registers by a margin. Repair and routing
-# later shift the arrivals by up to about 0.12 ns.
+# is moved up the tree until it leads its read registers by a margin, or by the macro's own
+# planned lead where the part's settings give one. Repair and routing later shift the
+# arrivals by up to about 0.12 ns.
 proc pin_latency {pin scene} {
     with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
     if {[regexp {\(clk_[a-z]+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
@@ -52,6 +53,26 @@ proc pull_clock_pin {pin_name} {
     return 0
 }
 
+proc sram_lead {wrapper} {
+    if {[info exists ::sram_clock_lead] && [dict exists $::sram_clock_lead $wrapper]} {
+        return [dict get $::sram_clock_lead $wrapper]
+    }
+    return $::sram_clock_margin
+}
+
+# A pin pulled past its planned lead by more than the tolerance gets a buffer of its own,
+# which gives back part of the overshoot on the macro's branch alone.
+proc trim_clock_pin {pin_name index} {
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    set location [$inst getLocation]
+    set x [expr {[lindex $location 0] / 1000.0}]
+    set y [expr {[lindex $location 1] / 1000.0}]
+    insert_buffer -buffer_cell $::sram_trim_buffer -load_pins [get_pins $pin_name] \
+        -buffer_name sram_lead_trim_$index -net_name sram_lead_trim_net_$index -location [list $x $y]
+}
+
 proc sram_clock_check {scene pull} {
     set block [ord::get_db_block]
     set late 0
@@ -77,12 +98,18 @@ proc sram_clock_check {scene pull} {
                 continue
             }
             set latency [pin_latency [get_pins $pin_name] $scene]
-            set target [expr {$earliest - ($pull ? $::sram_clock_margin : 0.0)}]
-            for {set step 0} {$pull && $latency > $target && $step < 3 && [pull_clock_pin $pin_name]} {incr step} {
+            set target [expr {$earliest - ($pull ? [sram_lead $wrapper] : 0.0)}]
+            for {set step 0} {$pull && $latency > $target && $step < $::sram_pull_steps && [pull_clock_pin $pin_name]} {incr step} {
                 estimate_parasitics -placement
                 set latency [pin_latency [get_pins $pin_name] $scene]
             }
-            puts [format "%-24s %s latency %.3f ns, read registers from %.3f ns" $wrapper $clock_pin $latency $earliest]
+            if {$pull && [info exists ::sram_lead_tolerance] && $latency < $target - $::sram_lead_tolerance} {
+                trim_clock_pin $pin_name [incr ::sram_trims]
+                estimate_parasitics -placement
+                set latency [pin_latency [get_pins $pin_name] $scene]
+            }
+            puts [format "%-24s %s latency %.3f ns, read registers from %.3f ns, lead %.3f ns, planned %.3f ns" \
+                      $wrapper $clock_pin $latency $earliest [expr {$earliest - $latency}] [sram_lead $wrapper]]
             if {$latency > $earliest} {
                 incr late
             }

@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] .. flow config.tcl]
 
 set mode $::env(VIEW_MODE)
 set sdc [dict get $sdc_files $mode]
+# A grade's entry file reads the mode file, whose lines give the reasons.
+set mode_sdc $root_dir/constraints/rxdm_$mode.sdc
 set out_dir $::env(HANDOFF_DIR)
 file mkdir $out_dir
 
@@ -43,7 +45,7 @@ proc object_names {words} {
 proc source_line {} {
     for {set level [info frame]} {$level > 0} {incr level -1} {
         set frame [info frame $level]
-        if {[dict get $frame type] eq "source" && [file normalize [dict get $frame file]] eq [file normalize $::sdc]} {
+        if {[dict get $frame type] eq "source" && [file normalize [dict get $frame file]] eq [file normalize $::mode_sdc]} {
             return [dict get $frame line]
         }
     }

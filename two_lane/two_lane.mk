@@ -1,15 +1,20 @@
 # Two-lane part rxdm_2lane: release 1.3's RTL, bench and model with the part's own patch (release
-# 2.0, PART=2lane), and release 2.1's patches on top of it (PART=2lane_power)
+# 2.0, PART=2lane), release 2.1's patches on top of it (PART=2lane_power), and release 3.0's, the
+# 133.3 MHz grade, on top of those (PART=2lane_fast)
 
 PART_DIR := build/$(PART)
 PART_SRC := $(PART_DIR)/src
 PART_DESIGN := $(PART_DIR)/design.json
 RELEASE_2_0_PATCHES := eco/last_pair.patch eco/bench_gaps.patch eco/release_1_3.patch two_lane/rxdm_2lane.patch
 POWER_BENCH_PATCH := two_lane/power_bench.patch
+RELEASE_2_1_PATCHES := $(RELEASE_2_0_PATCHES) $(POWER_BENCH_PATCH) two_lane/release_2_1_bench.patch \
+  two_lane/rxdm_2lane_power.patch
 ifeq ($(PART),2lane)
 PART_PATCHES := $(RELEASE_2_0_PATCHES)
+else ifeq ($(PART),2lane_power)
+PART_PATCHES := $(RELEASE_2_1_PATCHES)
 else
-PART_PATCHES := $(RELEASE_2_0_PATCHES) $(POWER_BENCH_PATCH) two_lane/release_2_1_bench.patch two_lane/rxdm_2lane_power.patch
+PART_PATCHES := $(RELEASE_2_1_PATCHES) two_lane/release_3_0_bench.patch two_lane/rxdm_2lane_fast.patch
 endif
 
 # The release's files, and the part's after its patch, which renames the top's file
@@ -59,8 +64,9 @@ $(BUILD)/spare_cells.tcl: $(BUILD)/spare_plan.inputs
 # Project checks on the part's RTL, bench and layouts. The four-state bench and the LAST_PAIR
 # checker name the one-lane top, so the part gets copies that name its own.
 PART_CHECKS := build/checks/$(PART)
-LAYOUT_A := build/rxdm_2lane$(if $(filter 2lane_power,$(PART)),_power)
-LAYOUT_B := build/rxdm_2lane_revb$(if $(filter 2lane_power,$(PART)),_power)
+PART_SUFFIX := $(if $(filter 2lane_power,$(PART)),_power)$(if $(filter 2lane_fast,$(PART)),_fast)
+LAYOUT_A := build/rxdm_2lane$(PART_SUFFIX)
+LAYOUT_B := build/rxdm_2lane_revb$(PART_SUFFIX)
 SCAN_SPARES := $(BUILD)/spare_plan.json
 
 $(PART_CHECKS)/xcheck_tb.sv: scripts/xcheck_tb.sv
@@ -110,6 +116,20 @@ part-signoff:
 	signoff run signoff/rxdm_2lane.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/rxdm_2lane_revb.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) PART=2lane part-checks
+else ifeq ($(PART),2lane_fast)
+# Release 3.0 keeps release 2.1's outline and pins, which [frozen] compares with 2.1's final DEFs,
+# and its power is taken by window as 2.1's is, with the SRAM macros counted edge by edge.
+part-signoff:
+	$(MAKE) PART=2lane_power REV=A final
+	$(MAKE) PART=2lane_power REV=B final
+	$(MAKE) PART=2lane_fast REV=A views
+	$(MAKE) PART=2lane_fast REV=B views
+	signoff run signoff/rxdm_2lane_fast.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rxdm_2lane_revb_fast.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) PART=2lane_fast part-checks
+	$(MAKE) -j 3 PART=2lane_fast power-windows
+	$(MAKE) -j 2 PART=2lane_fast REV=A macro-power macro-power-bad
+	$(MAKE) -j 2 PART=2lane_fast REV=B macro-power
 else
 # Release 2.1 keeps release 2.0's outline and pins, which [frozen] compares with 2.0's final DEFs,
 # and its power is taken by window with the SRAM macros counted edge by edge.

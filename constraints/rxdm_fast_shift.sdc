@@ -1,0 +1,4 @@
+# rxdm_2lane scan shift mode at the 133.3 MHz grade: the grade's clock variables, then the mode file
+# that both grades share
+source constraints/grade_133mhz.tcl
+source constraints/rxdm_shift.sdc
