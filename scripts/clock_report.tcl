@@ -23,6 +23,7 @@ set def_file [input_files CLOCK_DEF $build_dir/final.def]
 set spef_file [input_files CLOCK_SPEF $build_dir/final.spef]
 set sdc_files [input_files CLOCK_SDC $root_dir/constraints/rxdm_func.sdc]
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
 
 # Design at one corner, clocks propagated through the built tree
 set_thread_count $threads
@@ -130,7 +131,7 @@ foreach sram [get_cells -filter "is_memory == 1"] {
     }
 }
 
-puts "Clock arrival at the $corner corner, latest rising edge (ns)"
+puts "Clock arrival at the $corner corner in $mode mode, latest rising edge (ns)"
 puts [format "%-9s %-16s %6s %7s %7s %7s %7s" clock group count min mean max skew]
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     if {![dict exists $register_arrivals $clock]} {
@@ -143,9 +144,17 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     }
 }
 
-# Each SRAM clock pin against the registers that capture the read data of its port
+# Each SRAM clock pin against the registers that capture the read data of its port. Where the
+# part's settings plan a lead for the macro, the lead at the slow corner in functional mode must
+# reach the plan less the allowance for repair and routing drift.
+if {[info exists ::env(CLOCK_PLAN)]} {
+    source [input_files CLOCK_PLAN {}]
+}
+set planned_leads [expr {[info exists sram_clock_lead] ? $sram_clock_lead : {}}]
+set sram_lead_drift 0.12
+set judge_leads [expr {[dict size $planned_leads] && $corner eq "slow" && $mode eq "func"}]
 puts ""
-puts [format "%-40s %8s %8s %8s  %s" "SRAM clock pin" arrival capture margin "earliest capture register"]
+puts [format "%-40s %8s %8s %8s %8s  %s" "SRAM clock pin" arrival capture margin planned "earliest capture register"]
 set checked_srams {}
 foreach {pin clock} $sram_pins {
     set sram [get_cells -of_objects $pin]
@@ -171,9 +180,15 @@ foreach {pin clock} $sram_pins {
     }
     lappend checked_srams [get_full_name $sram]
     set margin [expr {$earliest - [arrival $pin]}]
-    puts [format "%-40s %8.3f %8.3f %8.3f  %s" [get_full_name $pin] [arrival $pin] $earliest $margin $earliest_name]
+    set wrapper [lindex [split [get_full_name $sram] .] 0]
+    set planned [expr {[dict exists $planned_leads $wrapper] ? [format %.3f [dict get $planned_leads $wrapper]] : "-"}]
+    puts [format "%-40s %8.3f %8.3f %8.3f %8s  %s" [get_full_name $pin] [arrival $pin] $earliest $margin $planned $earliest_name]
     if {$margin < 0} {
         lappend failures [format "%s arrives %.3f ns after its capture register %s" [get_full_name $pin] [expr {-$margin}] $earliest_name]
+    }
+    if {$judge_leads && $planned ne "-" && $margin < $planned - $sram_lead_drift} {
+        lappend failures [format "%s leads its read registers by %.3f ns, planned %.3f ns less %.3f ns of drift" \
+                              [get_full_name $pin] $margin $planned $sram_lead_drift]
     }
 }
 foreach sram [get_cells -filter "is_memory == 1"] {
@@ -183,6 +198,48 @@ foreach sram [get_cells -filter "is_memory == 1"] {
 }
 if {![llength $checked_srams]} {
     lappend failures "no SRAM found"
+}
+
+# Insertion delay of each clock gate and of the registers behind it
+proc driver_of {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return ""
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    return [lindex $drivers 0]
+}
+
+set gate_arrivals [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set driver [driver_of $pin]
+    for {set depth 0} {$driver ne "" && $depth < 40} {incr depth} {
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+            dict lappend gate_arrivals [get_full_name $cell] [arrival $pin]
+            break
+        }
+        if {![is_buffer $cell]} {
+            break
+        }
+        set driver [driver_of [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+}
+set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1"]
+if {[llength $gates]} {
+    puts ""
+    puts [format "%-52s %8s %6s %8s %8s %8s" "clock gate" "CLK" flops min mean max]
+    foreach gate [lsort [lmap gate $gates { get_full_name $gate }]] {
+        set clock_arrival [arrival [get_pins $gate/CLK]]
+        if {![dict exists $gate_arrivals $gate]} {
+            puts [format "%-52s %8.3f %6d %8s %8s %8s" $gate $clock_arrival 0 - - -]
+            continue
+        }
+        set arrivals [dict get $gate_arrivals $gate]
+        puts [format "%-52s %8.3f %6d %8.3f %8.3f %8.3f" $gate $clock_arrival [llength $arrivals] \
+                  [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+                  [tcl::mathfunc::max {*}$arrivals]]
+    }
 }
 
 # Registers named by the caller, such as a spare flop that a change put into use, against

@@ -17,6 +17,11 @@ else
 PART_PATCHES := $(RELEASE_2_1_PATCHES) two_lane/release_3_0_bench.patch two_lane/rxdm_2lane_fast.patch
 endif
 
+# The bench's clk_core period for the power and glitch runs of a release
+ifeq ($(PART),2lane_fast)
+POWER_PERIOD_NS := 7.5
+endif
+
 # The release's files, and the part's after its patch, which renames the top's file
 RELEASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RELEASE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -104,7 +109,7 @@ part-picture:
 part-checks:
 	$(MAKE) PART=$(PART) $(PART_CHECKS)/xcheck_tb.sv $(PART_CHECKS)/last_pair_check.sv
 	$(MAKE) PART=$(PART) REV=A $(PART_CHECK_VARS) floorplan-check floorplan-check-bad spare-check spare-check-bad \
-	  scan-shift scan-capture scan-capture-bad xcheck clock-report pins read-check eco-rule-check part-equiv views-bad \
+	  scan-shift scan-capture scan-capture-bad xcheck clock-report clock-report-bad pins read-check eco-rule-check part-equiv views-bad \
 	  part-picture
 	$(MAKE) PART=$(PART) REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift scan-capture clock-report \
 	  part-equiv
@@ -175,3 +180,40 @@ part-units: $(PART_DESIGN)
 	mkdir -p $(PART_UNITS)/stages $(PART_UNITS)/reports
 	$(call unit_count_run,$(PART_UNITS),$(FUNC_SDC),$(RTL),$(PART_UNITS)/synth.log)
 	python3 scripts/unit_cells.py $(PART_UNITS)/module_cells.txt
+
+# Release 2.1's routed layouts timed at the 133.3 MHz grade's period before any change: sign-off's
+# timing with the grade's limits on copies of the grade's configurations that name 2.1's files, and
+# each endpoint's class from the project's report (runs/16_fast_baseline.rst)
+FAST_BASELINE := build/baseline
+
+.PHONY: fast-baseline
+fast-baseline:
+	@mkdir -p $(FAST_BASELINE)
+	for layout in rxdm_2lane rxdm_2lane_revb; do \
+	  sed -e 's#build/2lane_fast/#build/2lane_power/#g' -e "s#build/$${layout}_fast/#build/$${layout}_power/#g" \
+	    signoff/$${layout}_fast.toml > $(FAST_BASELINE)/$${layout}_baseline.toml; \
+	  signoff run $(FAST_BASELINE)/$${layout}_baseline.toml --only slack --out $(FAST_BASELINE)/$${layout}_signoff -j 4; \
+	  revision=A; test $$layout = rxdm_2lane || revision=B; \
+	  DESIGN_TOP=rxdm_2lane REVISION=$$revision CLASS_DEF=build/$${layout}_power/final.def \
+	    CLASS_SPEF=$(FAST_BASELINE)/$${layout}_signoff/parasitics/slow_1p08V_125C.spef CLASS_SDC=constraints/rxdm_fast_func.sdc \
+	    CLASS_OUT=$(FAST_BASELINE)/$${layout}_classes openroad -exit -no_init -no_splash -threads 4 scripts/timing_classes.tcl \
+	    > $(FAST_BASELINE)/$${layout}_classes.log 2>&1 || { tail -n 20 $(FAST_BASELINE)/$${layout}_classes.log; exit 1; }; \
+	  GATE_DEF=build/$${layout}_power/final.def GATE_SPEF=$(FAST_BASELINE)/$${layout}_signoff/parasitics/slow_1p08V_125C.spef \
+	    GATE_SDC=constraints/rxdm_fast_func.sdc GATE_OUT=$(FAST_BASELINE)/$${layout}_gates.tsv DESIGN_TOP=rxdm_2lane \
+	    openroad -exit -no_init -no_splash -threads 4 scripts/gate_enables.tcl > $(FAST_BASELINE)/$${layout}_gates.log 2>&1 \
+	    || { tail -n 20 $(FAST_BASELINE)/$${layout}_gates.log; exit 1; }; \
+	  python3 scripts/timing_classes.py $(FAST_BASELINE)/$${layout}_classes/endpoints.tsv \
+	    --signoff $(FAST_BASELINE)/$${layout}_signoff/timing/func/slow_1p08V_125C/sta.tsv | tee $(FAST_BASELINE)/$${layout}_summary.txt; \
+	done
+
+# The same report on the grade's own routed layouts, on sign-off's extraction of a timing run
+# (make PART=2lane_fast REV=A fast-classes after signoff run ... --only slack --out FOLDER,
+# with TIMING_RUN=FOLDER)
+.PHONY: fast-classes
+fast-classes:
+	@test -n "$(TIMING_RUN)" || { echo "TIMING_RUN names no sign-off run"; exit 1; }
+	DESIGN_TOP=rxdm_2lane CLASS_DEF=$(BUILD)/final.def CLASS_SPEF=$(TIMING_RUN)/parasitics/slow_1p08V_125C.spef \
+	  CLASS_SDC=$(FUNC_SDC) CLASS_OUT=$(TIMING_RUN)/classes openroad -exit -no_init -no_splash -threads 4 \
+	  scripts/timing_classes.tcl > $(TIMING_RUN)/classes.log 2>&1 || { tail -n 20 $(TIMING_RUN)/classes.log; exit 1; }
+	python3 scripts/timing_classes.py $(TIMING_RUN)/classes/endpoints.tsv \
+	  --signoff $(TIMING_RUN)/timing/func/slow_1p08V_125C/sta.tsv | tee $(TIMING_RUN)/classes.txt
