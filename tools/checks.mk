@@ -98,21 +98,30 @@ xcheck-bad:
 	! $(call xcheck_run,$(patsubst $(XCHECK_BAD_FILE),$(XCHECK_BAD_COPY),$(RTL)),$(CHECKS)/xcheck_bad/xcheck.log)
 	grep -m 3 ' is unknown$$' $(CHECKS)/xcheck_bad/xcheck.log
 
-# Clock insertion delay and skew of the routed design, at both corners
+# Clock insertion delay and skew of the routed design, at both corners in both modes
+CLOCK_SDC_func = $(FUNC_SDC)
+CLOCK_SDC_shift = $(SHIFT_SDC)
+
 clock-report:
 	@mkdir -p $(CHECKS)
-	for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef \
-	    $(LAYOUT_RUN) -log $(CHECKS)/clock_$$corner.log scripts/clock_report.tcl > $(CHECKS)/clock_$$corner.txt || failed=1; \
-	  awk '/^Clock arrival/ { table = 1 } table || /^FAIL/' $(CHECKS)/clock_$$corner.txt; \
-	done; exit $${failed:-0}
+	for mode in func shift; do for corner in slow fast; do \
+	  sdc=$(CLOCK_SDC_func); test $$mode = func || sdc=$(CLOCK_SDC_shift); \
+	  CLOCK_MODE=$$mode CLOCK_SDC=$$sdc CLOCK_CORNER=$$corner CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef \
+	    $(LAYOUT_RUN) -log $(CHECKS)/clock_$${mode}_$$corner.log scripts/clock_report.tcl \
+	    > $(CHECKS)/clock_$${mode}_$$corner.txt || failed=1; \
+	  awk '/^Clock arrival/ { table = 1 } table || /^FAIL/' $(CHECKS)/clock_$${mode}_$$corner.txt; \
+	done; done; exit $${failed:-0}
 
 clock-report-bad:
 	@mkdir -p $(CHECKS)
 	! CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef \
-	  CLOCK_SDC="constraints/rxdm_func.sdc tests/cases/bad_clock_sram_late.sdc" \
+	  CLOCK_SDC="$(FUNC_SDC) tests/cases/bad_clock_sram_late.sdc" \
 	  $(LAYOUT_RUN) -log $(CHECKS)/clock_bad.log scripts/clock_report.tcl > $(CHECKS)/clock_bad.txt
 	grep -m 3 'after its capture register' $(CHECKS)/clock_bad.txt
+	! CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(BUILD)/final.spef CLOCK_SDC=$(FUNC_SDC) \
+	  CLOCK_PLAN=tests/cases/bad_clock_lead_plan.tcl \
+	  $(LAYOUT_RUN) -log $(CHECKS)/clock_bad_plan.log scripts/clock_report.tcl > $(CHECKS)/clock_bad_plan.txt
+	grep -m 3 'leads its read registers by .* planned 2.000 ns' $(CHECKS)/clock_bad_plan.txt
 
 # Robust buffer data taken by the combiner only two cycles after its read enable, checked by a
 # module bound into the RTL while the testbench runs. The errors and host runs carry no robust
