@@ -7,7 +7,10 @@ same ports and registers, and where their cycle figures differ the text names
 the part. Release 2.1 of the two-lane part lowers its power and changes
 nothing on this page but the value of ``RELEASE``: its twelve bench runs give
 the same ``symbol_cycles`` (1,024) and ``fc_to_payload_cycles`` (1), the same
-host-wait bound and the same ``fft_ready`` cases as release 2.0. The function
+host-wait bound and the same ``fft_ready`` cases as release 2.0. Release 3.0
+is the 133.3 MHz grade of the two-lane part, with ``clk_core`` at 7.5 ns. It
+adds no pipeline stage, so every cycle figure on this page is release 2.1's
+there too, and only ``RELEASE`` and the clock period differ. The function
 behind it is in :doc:`spec`.
 
 Ports
@@ -100,7 +103,8 @@ Ports
      - 1
      -
      - south
-     - 117.5 MHz core clock, 50 MHz host clock, asynchronous to each other
+     - core clock of 117.5 MHz (133.3 MHz in release 3.0), 50 MHz host
+       clock, asynchronous to each other
    * - ``rst_core_n``, ``rst_host_n``
      - in
      - 1
@@ -187,7 +191,8 @@ waiting and 2 for the read data) after the ``clk_host`` edge that first samples
 ``host_req``, unless a reset falls inside the access. The testbench checks this
 for every RAM access. In the ``host`` run of
 the sign-off of release 2.0, revision A (``runs/12_release_2_0.rst``) the longest took 200 ns against the limit of 239.1 ns,
-with the access reading bank 0 during a frame of one-pair symbols.
+with the access reading bank 0 during a frame of one-pair symbols. At the
+133.3 MHz grade the same cycle counts give a limit of 225 ns.
 
 Register map
 ------------
@@ -227,8 +232,9 @@ earlier releases ``0x0002`` is unmapped and reads 0.
      - ``RELEASE``
      - read only (from release 1.3)
      - 31:0 the release, ``0x00000013`` in release 1.3, ``0x00000020`` in
-       the two-lane part's release 2.0 and ``0x00000021`` in its release 2.1
-     - ``0x00000013``, ``0x00000020``, ``0x00000021``
+       the two-lane part's release 2.0, ``0x00000021`` in its release 2.1
+       and ``0x00000030`` in its release 3.0
+     - ``0x00000013``, ``0x00000020``, ``0x00000021``, ``0x00000030``
    * - ``0x0010`` + ``i``, ``i`` = 0 to 15
      - ``SLOT``\ ``i``
      - read, write

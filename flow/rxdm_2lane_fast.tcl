@@ -16,14 +16,14 @@ foreach corner {slow typ fast} voltage {1p08V_125C 1p20V_25C 1p32V_m40C} {
 }
 
 # Clock tree
-# Each SRAM clock pin leads its read registers by release 2.1's measured lead at that macro,
-# its read path's deficit at 7.5 ns, the 0.1 ns aim and 0.12 ns for repair and routing drift
-# (runs/16_fast_baseline.rst). A lead larger than its plan by more than the tolerance is
-# trimmed with a buffer on the macro's branch.
+# Each SRAM clock pin leads its read registers by release 2.1's measured lead at that macro, its
+# read path's deficit at 7.5 ns, the 0.1 ns aim and 0.12 ns for repair and routing drift, rounded
+# up to 10 ps (runs/16_fast_baseline.rst). A pin pulled past its plan by more than the tolerance
+# gets a buffer of its own on the macro's branch.
 set sram_clock_leads [dict create \
-    A {u_chest_ram0 0.56 u_chest_ram1 0.51 u_robust_ram0 0.54 u_robust_ram1 0.48
-       u_tmap_ram0 0.39 u_tmap_ram1 0.44 u_tmap_ram2 0.43 u_tmap_ram3 0.43} \
-    B {u_chest_ram0 0.44 u_chest_ram1 0.46 u_robust_ram0 0.54 u_robust_ram1 0.56
+    A {u_chest_ram0 0.56 u_chest_ram1 0.50 u_robust_ram0 0.54 u_robust_ram1 0.48
+       u_tmap_ram0 0.39 u_tmap_ram1 0.44 u_tmap_ram2 0.43 u_tmap_ram3 0.42} \
+    B {u_chest_ram0 0.44 u_chest_ram1 0.46 u_robust_ram0 0.53 u_robust_ram1 0.56
        u_tmap_ram0 0.38 u_tmap_ram1 0.36 u_tmap_ram2 0.60 u_tmap_ram3 0.61}]
 set sram_clock_lead [dict get $sram_clock_leads $revision]
 set sram_pull_steps 4

@@ -183,7 +183,8 @@ part-units: $(PART_DESIGN)
 
 # Release 2.1's routed layouts timed at the 133.3 MHz grade's period before any change: sign-off's
 # timing with the grade's limits on copies of the grade's configurations that name 2.1's files, and
-# each endpoint's class from the project's report (runs/16_fast_baseline.rst)
+# each endpoint's class from the project's report (runs/16_fast_baseline.rst). Revision A misses
+# there, so the slack check's verdict is printed and its timing facts must exist.
 FAST_BASELINE := build/baseline
 
 .PHONY: fast-baseline
@@ -192,7 +193,10 @@ fast-baseline:
 	for layout in rxdm_2lane rxdm_2lane_revb; do \
 	  sed -e 's#build/2lane_fast/#build/2lane_power/#g' -e "s#build/$${layout}_fast/#build/$${layout}_power/#g" \
 	    signoff/$${layout}_fast.toml > $(FAST_BASELINE)/$${layout}_baseline.toml; \
-	  signoff run $(FAST_BASELINE)/$${layout}_baseline.toml --only slack --out $(FAST_BASELINE)/$${layout}_signoff -j 4; \
+	  signoff run $(FAST_BASELINE)/$${layout}_baseline.toml --only slack --out $(FAST_BASELINE)/$${layout}_signoff -j 4 \
+	    > $(FAST_BASELINE)/$${layout}_signoff.txt || true; \
+	  grep -E '^(PASS|FAIL) +slack' $(FAST_BASELINE)/$${layout}_signoff.txt; \
+	  test -s $(FAST_BASELINE)/$${layout}_signoff/timing/func/slow_1p08V_125C/sta.tsv; \
 	  revision=A; test $$layout = rxdm_2lane || revision=B; \
 	  DESIGN_TOP=rxdm_2lane REVISION=$$revision CLASS_DEF=build/$${layout}_power/final.def \
 	    CLASS_SPEF=$(FAST_BASELINE)/$${layout}_signoff/parasitics/slow_1p08V_125C.spef CLASS_SDC=constraints/rxdm_fast_func.sdc \
@@ -217,3 +221,17 @@ fast-classes:
 	  scripts/timing_classes.tcl > $(TIMING_RUN)/classes.log 2>&1 || { tail -n 20 $(TIMING_RUN)/classes.log; exit 1; }
 	python3 scripts/timing_classes.py $(TIMING_RUN)/classes/endpoints.tsv \
 	  --signoff $(TIMING_RUN)/timing/func/slow_1p08V_125C/sta.tsv | tee $(TIMING_RUN)/classes.txt
+
+# Leakage of both revisions of a release at the three corners, with sign-off's Liberty files
+LEAKAGE_CORNERS := slow typ fast
+
+.PHONY: leakage
+leakage:
+	for layout in $(LAYOUT_A) $(LAYOUT_B); do for corner in $(LEAKAGE_CORNERS); do \
+	  mkdir -p build/power/$$(basename $$layout); \
+	  DESIGN_TOP=rxdm_2lane LEAK_DEF=$$layout/final.def LEAK_CORNER=$$corner \
+	    LEAK_OUT=build/power/$$(basename $$layout)/leakage_$$corner.txt \
+	    openroad -exit -no_init -no_splash -threads 2 scripts/leakage.tcl > build/power/$$(basename $$layout)/leakage_$$corner.log 2>&1 \
+	    || { tail -n 20 build/power/$$(basename $$layout)/leakage_$$corner.log; exit 1; }; \
+	  echo "$$(basename $$layout) $$(cat build/power/$$(basename $$layout)/leakage_$$corner.txt)"; \
+	done; done
