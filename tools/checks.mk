@@ -132,7 +132,7 @@ READ_CHECK_RUNS := workload short robust_align edges backpressure stall reset_co
 
 # $(call read_check_run,DESIGN_FILES,FOLDER,RUN)
 read_check_run = { printf '%s\n' $(1) $(MODELS) $(BENCH_FILES) scripts/combine_read_check.sv > $(2)/files.f && \
-  $(GATE_SIM) -f $(2)/files.f --top $(BENCH_TOP) +test=$(3) > $(2)/$(3).log 2>&1; }
+  $(GATE_SIM) -f $(2)/files.f --top $(BENCH_TOP) +test=$(3) $(BENCH_PLUSARGS) > $(2)/$(3).log 2>&1; }
 
 read-check:
 	@mkdir -p $(CHECKS)/read_check

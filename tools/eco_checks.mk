@@ -18,7 +18,7 @@ ECO_BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(RULE_DE
 
 # $(call eco_rule_run,DESIGN_FILES,FOLDER,RUN)
 eco_rule_run = { printf '%s\n' $(1) $(MODELS) $(ECO_BENCH_FILES) $(RULE_CHECKER) > $(2)/files.f && \
-  $(GATE_SIM) -f $(2)/files.f --top $(ECO_BENCH_TOP) +test=$(3) $$([ $(3) = collide ] && echo +last_pair_cases) \
+  $(GATE_SIM) -f $(2)/files.f --top $(ECO_BENCH_TOP) +test=$(3) $(BENCH_PLUSARGS) $$([ $(3) = collide ] && echo +last_pair_cases) \
   > $(2)/$(3).log 2>&1; }
 
 .PHONY: eco-rule-check eco-rule-check-bad
