@@ -151,7 +151,8 @@ final: views
 # Sign-off of both revisions, with the project's own checks
 include tools/checks.mk scripts/checks.mk tools/eco_checks.mk scripts/masks.mk scripts/spares.mk scripts/power.mk
 
-REFERENCE_DEF := build/$(TOP)$(if $(ECO),_$(ECO))/final.def
+# Revision A's layout of the same release, whose pins revision B keeps
+REFERENCE_DEF := $(if $(filter 2lane_fast,$(PART)),build/rxdm_2lane_fast/final.def,build/$(TOP)$(if $(ECO),_$(ECO))/final.def)
 
 floorplan-check:
 	python3 scripts/check_floorplan.py --revision $(REV) --chains $(BUILD)/scan_chains.json \
@@ -244,6 +245,9 @@ ci:
 	  build/rxdm_2lane/place.def
 	$(MAKE) PART=2lane_power part-source
 	signoff run signoff/rxdm_2lane_power.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_2lane_power \
+	  -j $(SIGNOFF_JOBS)
+	$(MAKE) PART=2lane_fast part-source
+	signoff run signoff/rxdm_2lane_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_2lane_fast \
 	  -j $(SIGNOFF_JOBS)
 
 clean:

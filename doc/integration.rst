@@ -535,6 +535,52 @@ draws 22% more at full rate, which scales the drop to about 0.08% and
 0.10%. The chip adds the drop of its own grid down to the TopMetal1 straps,
 whose share of the 3% limit is the remaining 2.9%.
 
+Grades of the two-lane part
+---------------------------
+
+Release 3.0 of ``rxdm_2lane`` is the 133.3 MHz grade, for a chip whose modem
+core runs at that clock. The 117.5 MHz chip keeps release 2.1. Both grades
+are the cell ``rxdm_2lane`` with the same ports, outline, signal pins, supply
+straps, keep-out and LEF abstract in each revision, so a chip takes either
+without a change to its floorplan or netlist. ``make PART=2lane_fast REV=A
+views`` and ``REV=B`` write the grade's views into
+``build/rxdm_2lane_fast/views`` and ``build/rxdm_2lane_revb_fast/views``.
+
+.. list-table:: What differs between the grades
+   :header-rows: 1
+
+   * - item
+     - release 2.1, 117.5 MHz
+     - release 3.0, 133.3 MHz
+   * - ``clk_core`` period
+     - 8.51 ns
+     - 7.5 ns
+   * - crossing and reset bound (``set_max_delay``)
+     - 8.5 ns
+     - 7.5 ns
+   * - scan port budgets in functional mode
+     - 2.13 ns (a quarter of the period)
+     - 1.875 ns
+   * - other port budgets, ``clk_host``, scan shift
+     - as in Constraints above
+     - the same nanoseconds
+   * - ``RELEASE``
+     - ``0x00000021``
+     - ``0x00000030``
+   * - hand-off SDC and Liberty models
+     - of the 8.51 ns layout
+     - of the 7.5 ns layout, from the platform's Liberty files
+   * - host-wait bound of a RAM access
+     - 6 ``clk_host`` + 14 ``clk_core`` cycles, 239.1 ns
+     - the same cycles, 225 ns
+   * - setup slack at the slow corner, A and B
+     - +0.901 ns, +1.040 ns
+     - +0.427 ns, +0.113 ns
+
+The grade's Liberty models are those of the 7.5 ns layout, so a chip at
+117.5 MHz must not take them for release 2.1's: their clock-to-output arcs
+and the SRAM leads behind them differ.
+
 What is not done or not checked
 -------------------------------
 

@@ -835,3 +835,98 @@ idle, with the SRAMs counted edge by edge, against 48.7 mW and 9.09 mW in
 release 2.0 on the same windows: 14.6% less at full rate, and idle at 6.4%
 of full rate (``runs/15_release_2_1.rst``, which gives revision B, the
 figure that each change moved and the runs that made them).
+
+Faster grade of the two-lane part
+---------------------------------
+
+Release 3.0 is the 133.3 MHz grade of ``rxdm_2lane``. It has release 2.1's
+function, outline, pins, supply straps and keep-out, with ``clk_core`` at
+7.5 ns at the slow corner, so it takes 266.7 M carriers/s. Both grades ship,
+and a chip takes the one that matches its modem clock without a change to
+its floorplan. ``RELEASE`` reads ``0x00000030``. The sources are release
+2.1's with two more patches, ``two_lane/release_3_0_bench.patch`` (the bench
+at 7.5 ns, its expected ``RELEASE`` and the grade's new cases) and
+``two_lane/rxdm_2lane_fast.patch`` (the ``RELEASE`` value). The netlist is
+synthesized again at 7.5 ns, and revision B is built from revision A's
+netlist.
+
+Both grades read the same mode files. ``constraints/rxdm_func.sdc`` and
+``constraints/rxdm_shift.sdc`` take ``clk_core``'s period and the bound of
+the crossing and reset ``set_max_delay`` from a grade's variable set,
+``constraints/grade_117mhz.tcl`` or ``constraints/grade_133mhz.tcl``. The
+grade's entry files ``constraints/rxdm_fast_func.sdc`` and
+``constraints/rxdm_fast_shift.sdc`` read its set and then the mode file. The
+scan-port budgets are a quarter of the period and follow it, and the other
+port budgets keep their nanoseconds. With the 117.5 MHz set the mode files
+resolve to exactly the constraints of release 2.1, so the earlier releases
+rebuild unchanged.
+
+Release 2.1's own layouts timed at 7.5 ns show where the time goes
+(``runs/16_fast_baseline.rst``). Only SRAM reads miss, four endpoints of
+``u_robust_ram1`` on revision A by up to 0.109 ns, and revision B passes.
+Every logic class keeps slack with 2.1's netlist: lanes +0.138 ns, packer
++0.597 ns, combiner +0.601 ns, port-driven enables +0.510 ns (the worst
+revision of each). The grade is therefore closed by the clock tree and by
+synthesis at the new period, and its RTL adds no stage. The output buffer's
+credit count and the combiner's forwarding stay as in release 2.1, and so do
+every cycle figure of :doc:`interface`.
+
+Clock tree of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An SRAM's read path holds the macro's clock-to-output of up to 6.59 ns, so
+the macro's clock pin must lead the registers that take its read data. The
+clock script moves each SRAM clock pin up the tree until it leads its read
+registers by a planned lead, and a pin that overshoots its plan by more
+than 0.25 ns gets a buffer of its own on the macro's branch. Each macro's
+plan is release 2.1's measured lead at that macro, plus its read path's
+deficit at 7.5 ns, plus the 0.1 ns aim and 0.12 ns for the drift that
+repair and routing cause, rounded up to 10 ps. The macros' input paths
+(address, write data, enables) lose the increment, and they have the most
+room of any class (+1.110 ns on A and +1.385 ns on B in the baseline).
+
+.. list-table:: Planned SRAM leads at the slow corner (ns)
+   :header-rows: 1
+
+   * - macro
+     - revision A
+     - revision B
+   * - ``u_chest_ram0``, ``u_chest_ram1``
+     - 0.56, 0.50
+     - 0.44, 0.46
+   * - ``u_robust_ram0``, ``u_robust_ram1``
+     - 0.54, 0.48
+     - 0.53, 0.56
+   * - ``u_tmap_ram0``, ``u_tmap_ram1``
+     - 0.39, 0.44
+     - 0.38, 0.36
+   * - ``u_tmap_ram2``, ``u_tmap_ram3``
+     - 0.43, 0.42
+     - 0.60, 0.61
+
+The clock report (``make clock-report``) gives each macro's planned and
+measured lead at the slow and fast corners in both modes, and every clock
+gate's insertion with that of its flops. It fails where a lead at the slow
+corner falls below its plan less the 0.12 ns of drift.
+
+The clock gates keep release 2.1's enables. The plan asked for enables
+that come from a register or one level of logic, because an enable loses
+the gate's insertion delay. In release 2.1 only 23 of the 87 enables are
+that shallow, and the packer's buffer entries take up to 14 levels, but
+every enable has at least 0.93 ns of slack at 7.5 ns, so retiming them would
+change the control of every unit for no failing path. Three enables come
+from ports and stay combinational, since registering them would halve the
+output rate or capture a valid a cycle late: ``fft_valid`` at
+``u_input.u_in_gate``, ``fc_valid`` at ``u_frame.u_word_gate`` and
+``sb_ready`` at ``u_pack.u_output_gate``. Each port-to-enable path is timed
+by sign-off with the gate's clock as the tree delivers it.
+
+Libraries of the grade's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times the standard cells with the flow platform's Liberty files.
+The kit's newer files, which the 117.5 MHz releases use in their flow, give
+many input pins a capacitance range whose upper end the timer takes for late
+paths, and a lane path of release 2.1 read 0.32 ns slower with them than in
+sign-off. The grade's flow reads the platform's files, so that its repair
+aims at sign-off's figures.

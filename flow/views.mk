@@ -64,6 +64,7 @@ VIEW_CHECK_JOBS := 2
 view-check:
 	@mkdir -p $(VIEW_CHECK)
 	python3 scripts/check_views.py --top $(TOP) --revision $(REV) --views $(VIEWS) --work $(VIEW_CHECK) --jobs $(VIEW_CHECK_JOBS) \
+	  --mode-sdc func=$(FUNC_SDC) --mode-sdc shift=$(SHIFT_SDC) \
 	  --items $(VIEW_CHECK_ITEMS) $(if $(filter B,$(REV)),--reference-def $(REFERENCE_DEF)) | tee $(VIEW_CHECK)/result.txt
 
 # The check on broken copies of the views: the LEF with one west pin on the wrong layer, the
@@ -71,6 +72,7 @@ view-check:
 # unit, then the views without the fast SPEF.
 VIEWS_BAD = build/checks/$(notdir $(BUILD))/views_bad
 VIEWS_BAD_CHECK = python3 scripts/check_views.py --top $(TOP) --revision $(REV) --jobs $(VIEW_CHECK_JOBS) \
+  --mode-sdc func=$(FUNC_SDC) --mode-sdc shift=$(SHIFT_SDC) \
   $(if $(filter B,$(REV)),--reference-def $(REFERENCE_DEF))
 
 views-bad:

@@ -547,7 +547,7 @@ def time_views(args, views, revision, bare_too):
             jobs[("block", mode, corner)] = (
                 args.openroad, "check_views_timing.tcl",
                 dict(common, CHECK_DEF=os.path.join(views, "final.def"),
-                     CHECK_SDC=os.path.join(args.constraints, f"{CONSTRAINTS_TOP}_{mode}.sdc")),
+                     CHECK_SDC=args.mode_sdc.get(mode, os.path.join(args.constraints, f"{CONSTRAINTS_TOP}_{mode}.sdc"))),
                 os.path.join(args.work, f"block_{mode}_{corner}.log"))
             sessions = [("handoff", handoff)]
             if bare_too and corner in MODEL_CORNERS[mode]:
@@ -1016,6 +1016,8 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--reference-def", help="revision A's DEF, for revision B's pins")
     parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"), help="committed SDC folder")
+    parser.add_argument("--mode-sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="a mode's committed SDC, such as a clock grade's entry file, in place of the folder's")
     parser.add_argument("--work", required=True, help="folder for logs and the wrappers")
     parser.add_argument("--sta", default="sta -no_splash -exit", help="plain timing command")
     parser.add_argument("--openroad", default="openroad -no_splash -no_init -exit -threads 2",
@@ -1023,6 +1025,13 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="timing sessions at a time")
     parser.add_argument("--items", default=",".join(ITEMS), help=f"some of {','.join(ITEMS)}")
     args = parser.parse_args()
+    mode_sdc = {}
+    for entry in args.mode_sdc:
+        mode, _, path = entry.partition("=")
+        if mode not in MODES or not path:
+            parser.error(f"--mode-sdc {entry}: expected MODE=FILE with a mode of {', '.join(MODES)}")
+        mode_sdc[mode] = path
+    args.mode_sdc = mode_sdc
     TOP = args.top
     NOMINAL_SPEF = f"{TOP}_typ.spef"
     args.sta = args.sta.split()

@@ -64,7 +64,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=7.5"
 
 # The extra rules run on one core for over half an hour on this die, and a release of over
 # 10,000 cells leaves them out as well.

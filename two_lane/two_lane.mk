@@ -17,9 +17,10 @@ else
 PART_PATCHES := $(RELEASE_2_1_PATCHES) two_lane/release_3_0_bench.patch two_lane/rxdm_2lane_fast.patch
 endif
 
-# The bench's clk_core period for the power and glitch runs of a release
+# The bench's clk_core period for the power, glitch and checker runs of a release
 ifeq ($(PART),2lane_fast)
 POWER_PERIOD_NS := 7.5
+BENCH_PLUSARGS := +period_ns=7.5
 endif
 
 # The release's files, and the part's after its patch, which renames the top's file

@@ -32,7 +32,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 [power]
-workload = "test=host"
+workload = "test=host,period_ns=7.5"
 from_ns = "idle_start_ns"
 to_ns = "idle_end_ns"
 

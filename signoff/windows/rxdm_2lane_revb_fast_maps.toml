@@ -32,7 +32,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=7.5"
 from_ns = "maps_start_ns"
 to_ns = "maps_end_ns"
 
