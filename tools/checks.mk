@@ -151,6 +151,63 @@ read-check-bad:
 	! $(call read_check_run,$(patsubst $(READ_CHECK_BAD_FILE),$(READ_CHECK_BAD_COPY),$(RTL)),$(CHECKS)/read_check_bad,robust_align)
 	grep -m 3 'READ CHECK FAIL: drain takes buffer 0 data without a read enabled' $(CHECKS)/read_check_bad/robust_align.log
 
+# Estimate bank reads of the 133.3 MHz grade's payload pairs, checked by a module bound into its
+# RTL or its synthesized netlist while its testbench runs. A pair whose carriers are both unused or
+# reserved must leave its bank unread, and every other pair must read it. The short run has no
+# such pair, and the slow-clock reset_host run has the traffic of reset_host. The errors run plays
+# estimate_reads and must meet a reserved code there. A run without such a pair fails.
+ESTIMATE_DESIGN = $(PART_DESIGN)
+ESTIMATE_RTL ?= $(RTL)
+ESTIMATE_NETLIST ?= $(SYNTH_NETLIST)
+ESTIMATE_CHECKS = $(CHECKS)/estimate_check
+ESTIMATE_RUNS := workload robust_align edges errors host backpressure stall reset_core reset_host collide
+ESTIMATE_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ESTIMATE_DESIGN)"))["bench"]["files"]))')
+ESTIMATE_BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(ESTIMATE_DESIGN)"))["bench"]["top"])')
+ESTIMATE_PART_ONLY = $(if $(filter 2lane_fast,$(PART)),,$(error the estimate check runs on PART=2lane_fast only))
+
+# $(call estimate_run,DESIGN_FILES,FOLDER,RUN,DEFINES): the run's own plusargs from the design
+estimate_run = { printf '%s\n' $(1) $(MODELS) $(ESTIMATE_BENCH_FILES) scripts/estimate_read_check.sv > $(2)/files.f && \
+  $(GATE_SIM) $(4) -f $(2)/files.f --top $(ESTIMATE_BENCH_TOP) \
+  $$(python3 -c 'import json, sys; print(next(line for line in json.load(open(sys.argv[1]))["bench"]["plusargs"] if line.split()[0] == "+test=" + sys.argv[2]))' $(ESTIMATE_DESIGN) $(3)) \
+  $$([ $(3) = errors ] && echo +estimate_reserved) > $(2)/$(3).log 2>&1; }
+
+# $(call estimate_runs,DESIGN_FILES,FOLDER,DEFINES)
+estimate_runs = mkdir -p $(2) && for run in $(ESTIMATE_RUNS); do \
+  $(call estimate_run,$(1),$(2),$$run,$(3)) || { tail -n 20 $(2)/$$run.log; failed=1; }; \
+  sed -n "s/^ESTIMATE CHECK: /$$run: /p" $(2)/$$run.log | grep . || failed=1; \
+  done; exit $${failed:-0}
+
+.PHONY: estimate-check estimate-check-rtl estimate-check-netlist estimate-check-bad
+
+estimate-check: estimate-check-rtl estimate-check-netlist
+
+estimate-check-rtl: $(ESTIMATE_DESIGN)
+	$(ESTIMATE_PART_ONLY)
+	$(call estimate_runs,$(ESTIMATE_RTL),$(ESTIMATE_CHECKS)/rtl)
+
+estimate-check-netlist: $(ESTIMATE_DESIGN)
+	$(ESTIMATE_PART_ONLY)
+	test -f $(ESTIMATE_NETLIST)
+	$(call estimate_runs,$(ESTIMATE_NETLIST),$(ESTIMATE_CHECKS)/netlist,+define+ESTIMATE_CHECK_NETLIST)
+
+# The same check with a reserved code counted as used in the estimate read, on either carrier
+ESTIMATE_BAD_FILE = $(PART_SRC)/rtl/rxdm_input.sv
+
+# $(call estimate_bad_run,CARRIER)
+define estimate_bad_run
+mkdir -p $(ESTIMATE_CHECKS)/bad_$(1)
+sed -f tests/cases/bad_estimate_read_$(1).sed $(ESTIMATE_BAD_FILE) > $(ESTIMATE_CHECKS)/bad_$(1)/rxdm_input.sv
+! cmp -s $(ESTIMATE_BAD_FILE) $(ESTIMATE_CHECKS)/bad_$(1)/rxdm_input.sv
+! $(call estimate_run,$(patsubst $(ESTIMATE_BAD_FILE),$(ESTIMATE_CHECKS)/bad_$(1)/rxdm_input.sv,$(ESTIMATE_RTL)),$(ESTIMATE_CHECKS)/bad_$(1),errors)
+grep -m 3 'ESTIMATE CHECK FAIL: estimate bank [01] is read in the cycle of a pair with codes [0-9]* and [0-9]*, neither used' \
+  $(ESTIMATE_CHECKS)/bad_$(1)/errors.log
+endef
+
+estimate-check-bad: $(ESTIMATE_DESIGN)
+	$(ESTIMATE_PART_ONLY)
+	$(call estimate_bad_run,first)
+	$(call estimate_bad_run,second)
+
 # Power of simulated windows at the typical corner (scripts/power.mk). The timed run takes the layout's
 # typical delays from SDF with timing checks off, since timing is judged by sign-off.
 TIMED_SIM = poppy sim -notimingchecks --threads $(CHECK_THREADS) --seed 1
