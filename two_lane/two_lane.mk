@@ -105,12 +105,15 @@ part-equiv: part-synth-equiv
 part-picture:
 	python3 scripts/spare_png.py $(BUILD)/final.def $(BUILD)/spares.png --plan $(BUILD)/spare_plan.json
 
-# The project's own checks on both revisions of the part, after sign-off
+# The project's own checks on both revisions of the part, after sign-off. Only release 3.0's bench
+# plays pairs of reserved codes without a used carrier, so the estimate check runs on the grade.
+ESTIMATE_PART_CHECKS := $(if $(filter 2lane_fast,$(PART)),estimate-check estimate-check-bad)
+
 part-checks:
 	$(MAKE) PART=$(PART) $(PART_CHECKS)/xcheck_tb.sv $(PART_CHECKS)/last_pair_check.sv
 	$(MAKE) PART=$(PART) REV=A $(PART_CHECK_VARS) floorplan-check floorplan-check-bad spare-check spare-check-bad \
 	  scan-shift scan-capture scan-capture-bad xcheck clock-report clock-report-bad pins read-check eco-rule-check part-equiv views-bad \
-	  part-picture
+	  part-picture $(ESTIMATE_PART_CHECKS)
 	$(MAKE) PART=$(PART) REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift scan-capture clock-report \
 	  part-equiv
 
