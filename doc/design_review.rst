@@ -583,3 +583,87 @@ with release 2.0's RTL, bench, flow and configurations at hand.
        typical corner's delays bounds the glitch share, as an estimate.
      - ``make glitch-power``: 24.9% of the window's power on 2.0 A, 33%
        in the lanes (``runs/13_power_2_0.rst``)
+
+Faster grade of the two-lane part
+---------------------------------
+
+The plan of release 3.0 (:doc:`spec`, Faster grade of the two-lane part)
+was reviewed before its configurations, scripts and bench were written, with
+release 2.1's constraints, clock script, floorplan settings, run records,
+patched RTL and the SRAM and cell Liberty files at hand. No stage was added
+to the RTL in the end, so G2 and G5 hold for a change that was not needed,
+and their tests guard any later one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At 7.5 ns revision A's worst path, the read of ``u_robust_ram1``
+       (+0.901 ns at 8.51 ns), falls to about -0.11 ns with 2.1's tree. That
+       slack already holds the clock script's 0.15 ns lead, so a new lead of
+       0.3 ns gives only about +0.04 ns, and tapping the macro near the root
+       lands it about 1.8 ns early.
+     - serious
+     - Each macro's lead is 2.1's measured lead plus its read deficit at
+       7.5 ns, the 0.1 ns aim and 0.12 ns of drift, from the baseline run.
+       The clock script's pull is retargeted to it, and a pin that
+       overshoots gets a buffer on its own branch. The macros' input paths
+       take the increment and are timed.
+     - ``make PART=2lane_fast fast-baseline`` (``runs/16_fast_baseline.rst``:
+       A -0.109 ns on four read endpoints, B +0.030 ns); the clock report's
+       planned and measured leads at both corners and its bad plan;
+       sign-off setup at 7.5 ns on both revisions (``runs/17_release_3_0.rst``)
+   * - G2
+     - A third stage between issue and the packer's input register uses up
+       the 16-entry output buffer's credits at full rate, and a register
+       after the input register holds a beat that the credit count does not
+       see, so with ``sb_ready`` low one pair too many is issued.
+     - serious
+     - At most two such stages at ``DEPTH`` 16, and any register after the
+       input register enters the credit count. The grade needed none.
+     - ``symbol_cycles`` goal of 1,024 at 7.5 ns; case ``qam4096_stall`` in
+       the ``stall`` run (1,100-cycle stalls that fill all 16 entries), which
+       fails on a copy that issues one pair beyond the credits
+       (``tb/README.rst``)
+   * - G3
+     - ``fft_valid``, ``fc_valid`` and ``sb_ready`` drive clock-gate
+       enables and cannot be registered without halving the output rate or
+       taking data a cycle late. The gate's lead comes out of the port
+       budget, leaving about 1.7 to 2.2 ns of ``sb_ready``'s 2.94 ns.
+     - serious
+     - The three stay combinational from their ports, each gate at its pin
+       window with the shallowest tree the fanout limit allows, and each
+       port-to-enable path is timed by sign-off with the gate's clock
+       counted.
+     - sign-off's timing of the three paths at the slow corner (A: +0.641,
+       +1.661, +2.298 ns; B: +0.713, +1.811, +2.214 ns) and the gates'
+       places (``runs/17_release_3_0.rst``); idle power of the grade
+   * - G4
+     - The floorplan check fails above 50.00% (A) and 56.00% (B) without
+       spares, which leaves about 21,300 um2 on B for every change, repair
+       and clock branch, less than the plan assumed.
+     - serious
+     - The check's bound is the aim, B's utilization is read at each
+       change's first placement, and moving registers is preferred to adding
+       stages.
+     - the floorplan check on both revisions: 49.02% (A) and 55.01% (B)
+       without spares
+   * - G5
+     - The combiner reads a sum word as it closes and writes it two cycles
+       later, so its forward takes the update two closes back. A register
+       added to the loop widens the window to three updates, and copy 1's
+       read of word 0 in a six-pair robust symbol of two copies returns the
+       old sum.
+     - serious
+     - The forward covers every update whose write has not reached the
+       macro by the read's clock edge, one compare and data register for
+       each added stage. The grade added none.
+     - case ``robust_reuse`` in ``robust_align`` (K = 8 and 12, 2, 4 and 5
+       copies) on the RTL and both netlists; it fails on a copy with one more
+       write stage and the old forward (``tb/README.rst``)

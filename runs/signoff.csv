@@ -65,6 +65,27 @@ rxdm_2lane_revb,setup_slack_ns,0.938127
 rxdm_2lane_revb,synth_cells,41317
 rxdm_2lane_revb,timed_endpoints,32172
 rxdm_2lane_revb,wire_length_um,3.00164e+06
+rxdm_2lane_revb_fast,bench_fc_to_payload_cycles,1
+rxdm_2lane_revb_fast,bench_full_end_ns,267432
+rxdm_2lane_revb_fast,bench_full_start_ns,93612
+rxdm_2lane_revb_fast,bench_idle_end_ns,134592
+rxdm_2lane_revb_fast,bench_idle_start_ns,75403
+rxdm_2lane_revb_fast,bench_maps_end_ns,93548
+rxdm_2lane_revb_fast,bench_maps_start_ns,208
+rxdm_2lane_revb_fast,bench_symbol_cycles,1024
+rxdm_2lane_revb_fast,cell_area_um2,893008
+rxdm_2lane_revb_fast,core_area_um2,3.35479e+06
+rxdm_2lane_revb_fast,die_area_um2,3.4343e+06
+rxdm_2lane_revb_fast,excepted_endpoints,2442
+rxdm_2lane_revb_fast,exceptions,16
+rxdm_2lane_revb_fast,hold_slack_ns,0.091876
+rxdm_2lane_revb_fast,max_delays_ns,7.5
+rxdm_2lane_revb_fast,period_ns,7.5
+rxdm_2lane_revb_fast,power_mw,20.1408
+rxdm_2lane_revb_fast,setup_slack_ns,0.113399
+rxdm_2lane_revb_fast,synth_cells,40375
+rxdm_2lane_revb_fast,timed_endpoints,32230
+rxdm_2lane_revb_fast,wire_length_um,2.97173e+06
 rxdm_2lane_revb_power,bench_fc_to_payload_cycles,1
 rxdm_2lane_revb_power,bench_full_end_ns,301046
 rxdm_2lane_revb_power,bench_full_start_ns,103895
