@@ -29,6 +29,27 @@ rxdm_2lane,setup_slack_ns,0.732683
 rxdm_2lane,synth_cells,41317
 rxdm_2lane,timed_endpoints,32172
 rxdm_2lane,wire_length_um,2.96772e+06
+rxdm_2lane_fast,bench_fc_to_payload_cycles,1
+rxdm_2lane_fast,bench_full_end_ns,267432
+rxdm_2lane_fast,bench_full_start_ns,93612
+rxdm_2lane_fast,bench_idle_end_ns,134592
+rxdm_2lane_fast,bench_idle_start_ns,75403
+rxdm_2lane_fast,bench_maps_end_ns,93548
+rxdm_2lane_fast,bench_maps_start_ns,208
+rxdm_2lane_fast,bench_symbol_cycles,1024
+rxdm_2lane_fast,cell_area_um2,893102
+rxdm_2lane_fast,core_area_um2,3.75642e+06
+rxdm_2lane_fast,die_area_um2,3.84129e+06
+rxdm_2lane_fast,excepted_endpoints,2442
+rxdm_2lane_fast,exceptions,16
+rxdm_2lane_fast,hold_slack_ns,0.085952
+rxdm_2lane_fast,max_delays_ns,7.5
+rxdm_2lane_fast,period_ns,7.5
+rxdm_2lane_fast,power_mw,20.0812
+rxdm_2lane_fast,setup_slack_ns,0.427176
+rxdm_2lane_fast,synth_cells,40375
+rxdm_2lane_fast,timed_endpoints,32230
+rxdm_2lane_fast,wire_length_um,2.94029e+06
 rxdm_2lane_power,bench_fc_to_payload_cycles,1
 rxdm_2lane_power,bench_full_end_ns,301046
 rxdm_2lane_power,bench_full_start_ns,103895

@@ -127,10 +127,11 @@ part-signoff:
 	$(MAKE) PART=2lane part-checks
 else ifeq ($(PART),2lane_fast)
 # Release 3.0 keeps release 2.1's outline and pins, which [frozen] compares with 2.1's final DEFs,
-# and its power is taken by window as 2.1's is, with the SRAM macros counted edge by edge.
+# and its power is taken by window as 2.1's is, with the SRAM macros counted edge by edge. Only
+# 2.1's layouts are needed, not its views, whose check of revision B wants 2.0's layout too.
 part-signoff:
-	$(MAKE) PART=2lane_power REV=A final
-	$(MAKE) PART=2lane_power REV=B final
+	$(MAKE) PART=2lane_power REV=A build/rxdm_2lane_power/final.odb
+	$(MAKE) PART=2lane_power REV=B build/rxdm_2lane_revb_power/final.odb
 	$(MAKE) PART=2lane_fast REV=A views
 	$(MAKE) PART=2lane_fast REV=B views
 	signoff run signoff/rxdm_2lane_fast.toml -j $(SIGNOFF_JOBS)
