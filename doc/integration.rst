@@ -515,7 +515,7 @@ SRAM's enables as independent and counts the macros of release 2.1 low.
      - one shift of the longest chain
      - 27.50 mW
      - 27.77 mW
-   * - leakage
+   * - leakage, typical corner (every corner in Grades of the two-lane part)
      - any
      - 0.013 mW
      - 0.014 mW
@@ -525,8 +525,8 @@ Release 2.0 took 48.72 mW (A) and 49.10 mW (B) at full rate and 9.09 and
 activity. A timed simulation of a 3 us full-rate window of 4096-QAM pairs
 with the typical corner's delays gave about 26% more power in total (A:
 26.2%, B: 27.8%), and about a third more in the lanes; the chip should
-allow for that glitch power in its budget. Leakage was taken at the
-typical corner only.
+allow for that glitch power in its budget. The leakage of both grades at
+every corner is given below.
 
 The static IR drop at full-rate power is 0.064% (A) and 0.079% (B) of the
 supply from sign-off's power of the full-rate window, with every TopMetal1
@@ -580,6 +580,67 @@ views`` and ``REV=B`` write the grade's views into
 The grade's Liberty models are those of the 7.5 ns layout, so a chip at
 117.5 MHz must not take them for release 2.1's: their clock-to-output arcs
 and the SRAM leads behind them differ.
+
+Power of the 133.3 MHz grade, at the typical corner (1.20 V, 25 C) with
+``clk_core`` at 133.3 MHz and ``clk_host`` at 50 MHz, is below, taken as for
+release 2.1: sign-off's power of the layout over one window of a bench run,
+with the SRAM macros counted edge by edge (``runs/17_release_3_0.rst``).
+Energy per carrier pair at full rate is within 1% of release 2.1's, so the
+full-rate power scales with the clock.
+
+.. list-table:: Power of release 3.0, typical corner
+   :header-rows: 1
+
+   * - activity
+     - window
+     - revision A
+     - revision B
+   * - full rate: one carrier pair in every cycle of back-to-back frames
+     - ``workload`` run, 93.6 to 267.4 us
+     - 47.16 mW
+     - 47.33 mW
+   * - map loading over the register port, FFT idle
+     - ``workload`` run, 0.2 to 93.5 us
+     - 3.50 mW
+     - 3.45 mW
+   * - idle: maps loaded, no traffic, host quiet, both clocks running
+     - ``host`` run, 75.4 to 134.6 us
+     - 2.99 mW
+     - 2.94 mW
+   * - scan shift at 25 MHz, random data on all nine chains
+     - one shift of the longest chain
+     - not measured
+     - 27.48 mW
+
+.. list-table:: Leakage of both grades, from the final layouts (mW)
+   :header-rows: 1
+
+   * - corner
+     - 3.0, A
+     - 3.0, B
+     - 2.1, A
+     - 2.1, B
+   * - slow (1.08 V, 125 C)
+     - 0.062
+     - 0.062
+     - 0.062
+     - 0.063
+   * - typical (1.20 V, 25 C)
+     - 0.013
+     - 0.013
+     - 0.013
+     - 0.014
+   * - fast (1.32 V, -40 C)
+     - 0.031
+     - 0.031
+     - 0.031
+     - 0.031
+
+The static IR drop of the grade at full-rate power is 0.102% (A) and 0.116%
+(B) of the supply from sign-off's power of the full-rate window, with every
+TopMetal1 strap taken as an ideal supply, or about 0.12% and 0.14% with the
+SRAMs counted exactly. The chip's share of the 3% limit is the rest, as for
+release 2.1.
 
 What is not done or not checked
 -------------------------------

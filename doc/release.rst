@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 is the 133.3 MHz grade of the two-lane part, for a chip whose
+modem core runs at that clock; the 117.5 MHz chip keeps release 2.1. Its
+function, ports, outline, pins, supply straps, keep-out and abstract are
+2.1's in each revision, ``clk_core`` is 7.5 ns at the slow corner, and
+``RELEASE`` reads 0x00000030 (:doc:`spec`, Faster grade of the two-lane
+part). Its sources are release 2.1's with ``two_lane/release_3_0_bench.patch``
+and ``two_lane/rxdm_2lane_fast.patch``, which ``make PART=2lane_fast``
+applies to a copy. Revision A was synthesized at 7.5 ns and laid out in
+2.1's outline with each SRAM's planned clock lead, and revision B from A's
+netlist in 2.1's narrower outline. No pipeline stage was added, so every
+cycle figure of :doc:`interface` is 2.1's.
+
+Both revisions gave ``SIGNOFF PASS`` at 7.5 ns (30 checks each, with
+``[frozen]`` ports, pins, pin order and outline against 2.1's final DEF of
+the same revision) in the working build, where every figure below comes
+from (``runs/17_release_3_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup slack at 7.5 ns, slow corner
+     - +0.427 ns
+     - +0.113 ns
+   * - hold slack, fast corner
+     - +0.086 ns
+     - +0.092 ns
+   * - scan shift setup, slow corner
+     - +3.420 ns
+     - +2.747 ns
+   * - ``symbol_cycles``, ``fc_to_payload_cycles``
+     - 1,024, 1
+     - same netlist
+   * - cells at synthesis, placed cells
+     - 40,375, 55,559
+     - 40,375, 55,462
+   * - utilization without spares, with spares
+     - 49.02%, 49.36%
+     - 55.01%, 55.40%
+   * - power at full rate, typical corner, SRAMs counted exactly
+     - 47.16 mW (2.1 at 117.5 MHz: 41.61 mW)
+     - 47.33 mW (2.1: 41.40 mW)
+   * - energy per carrier pair at full rate against 2.1
+     - -0.1%
+     - +0.8%
+   * - power at idle with both clocks running
+     - 2.99 mW
+     - 2.94 mW
+   * - static IR drop, whole run (full-rate window)
+     - 0.101% (0.102%)
+     - 0.108% (0.116%)
+
+The hand-off of each revision is its views folder
+(``build/rxdm_2lane_fast/views`` and ``build/rxdm_2lane_revb_fast/views``),
+with the same files and names as release 2.1's. The SDC and the Liberty
+models are those of the 7.5 ns layout, so a chip takes the grade's whole
+views folder. The project's own checks are release 2.1's, with the SRAM
+leads against their plan in the clock report and the estimate-read check
+added.
+
+Open items of the release:
+
+* Sign-off's power check counts the SRAMs low, as in release 2.1; ``make
+  macro-power`` stands in for that share.
+* Sign-off's mutant check keeps release 2.1's survivor, an estimate read for
+  a pair without a used carrier. ``make PART=2lane_fast estimate-check``
+  catches it outside sign-off.
+* The clock gates keep release 2.1's enables, although the plan asked for
+  enables of one logic level at most, since every enable has 0.93 ns or
+  more at 7.5 ns (``runs/16_fast_baseline.rst``).
+* Revision B's setup margin, +0.113 ns on a lane's equalizer product, is just
+  above the +0.1 ns aim.
+* The kit's extra DRC rules are not part of the routine sign-off runs; a
+  separate run of them on each layout was started with the release.
+
 Release 2.1
 -----------
 

@@ -32,9 +32,9 @@ with it (working build, 20:50 to 21:05) and came out with the same timing.
    * - utilization with spares
      - 49.36%
      - 55.40%
-   * - spare groups, share of the logic area
-     - 48, 1.48%
-     - see the spare check
+   * - spare groups, share of the logic area, farthest flop
+     - 48, 1.48%, 196.1 um
+     - 49, 1.51%, 197.6 um
    * - buffers that trim an SRAM lead
      - 3 (``u_robust_ram1`` A and B ports, ``u_tmap_ram1``)
      - 0
@@ -181,39 +181,241 @@ less 0.12 ns.
      - 0.56
      - 0.836
      - 0.44
-     -
+     - 0.633
    * - ``u_chest_ram1``
      - 0.50
      - 0.715
      - 0.46
-     -
+     - 0.707
    * - ``u_robust_ram0``
      - 0.54
      - 0.660
      - 0.53
-     -
+     - 0.570
    * - ``u_robust_ram1``
      - 0.48
      - 0.713
      - 0.56
-     -
+     - 0.797
    * - ``u_tmap_ram0``
      - 0.39
      - 0.620
      - 0.38
-     -
+     - 0.558
    * - ``u_tmap_ram1``
      - 0.44
      - 0.581
      - 0.36
-     -
+     - 0.429
    * - ``u_tmap_ram2``
      - 0.43
      - 0.411
      - 0.60
-     -
+     - 0.733
    * - ``u_tmap_ram3``
      - 0.42
      - 0.760
      - 0.61
+     - 0.623
+
+Power
+-----
+
+The grade's power windows (``make -j 3 PART=2lane_fast power-windows``,
+working build, 21:45 to 22:12) run sign-off's power and IR checks over the
+same windows of the bench runs as release 2.1's, with ``clk_core`` at
+7.5 ns, so each window is 11.9% shorter in time for the same stimulus.
+``make PART=2lane_fast REV=A macro-power`` and ``REV=B`` (22:12 to 22:35)
+count the SRAMs edge by edge from dumps of the same runs on the final
+netlists.
+
+.. list-table:: Power by window, typical corner (mW)
+   :header-rows: 1
+
+   * - window, revision
+     - 2.1 exact macros (117.5 MHz)
+     - 3.0 sign-off
+     - 3.0 exact macros (133.3 MHz)
+     - energy per pair against 2.1
+   * - full rate, A
+     - 41.613
+     - 38.584
+     - 47.162
+     - -0.1%
+   * - full rate, B
+     - 41.396
+     - 38.754
+     - 47.332
+     - +0.8%
+   * - map loading, A
+     - 3.101
+     - 3.275
+     - 3.495
      -
+   * - map loading, B
+     - 2.995
+     - 3.229
+     - 3.449
+     -
+   * - idle, A
+     - 2.648
+     - 2.990
+     - 2.990
+     -
+   * - idle, B
+     - 2.547
+     - 2.942
+     - 2.942
+     -
+
+The energy per carrier pair at full rate is the power times the period:
+47.162 mW x 7.5 ns against 41.613 mW x 8.51 ns on A. It stays within 1% of
+release 2.1's, well inside the aim of 5% (49.6 mW on A), because the grade
+changes no logic and repair sized few cells up. Map loading and idle are
+clock power of the gated tree, which grows with the frequency (x 1.135):
+idle rose from 2.648 to 2.990 mW on A (x 1.129).
+
+Sign-off's IR check on the full-rate window gives 0.102% (A) and 0.116% (B)
+of the supply, with every TopMetal1 strap as an ideal supply. With the SRAMs
+counted exactly the block draws 22% more at full rate, which scales the drop
+to about 0.12% and 0.14%, far inside the 3% limit.
+
+Scan shift at 25 MHz with random data on all nine chains (``make
+PART=2lane_fast REV=B scan-power``) takes 27.48 mW on B (2.1: 27.77 mW),
+since the shift clock does not change with the grade.
+
+``make PART=2lane_fast leakage`` and ``PART=2lane_power leakage`` take the
+leakage of each final layout at the three corners with sign-off's Liberty
+files.
+
+.. list-table:: Leakage (mW)
+   :header-rows: 1
+
+   * - corner
+     - 3.0, A
+     - 3.0, B
+     - 2.1, A
+     - 2.1, B
+   * - slow (1.08 V, 125 C)
+     - 0.062
+     - 0.062
+     - 0.062
+     - 0.063
+   * - typical (1.20 V, 25 C)
+     - 0.013
+     - 0.013
+     - 0.013
+     - 0.014
+   * - fast (1.32 V, -40 C)
+     - 0.031
+     - 0.031
+     - 0.031
+     - 0.031
+
+The fast corner's higher supply outweighs its low temperature in the kit's
+cell models, so its leakage lies above the typical corner's.
+
+At the fast corner the same tree gives leads of 0.175 to 0.356 ns on A and
+0.183 to 0.329 ns on B, each pin still ahead of its read registers, and in
+shift mode the leads equal the functional ones, since the tree is the same.
+The clock report also lists every clock gate's clock arrival and that of
+its flops; the gates' flops see the clock 0.2 to 0.85 ns after their gate.
+
+Sign-off
+--------
+
+``signoff run signoff/rxdm_2lane_fast.toml --record`` and the same for
+``rxdm_2lane_revb_fast.toml`` (working build, commit 2241f79 with the
+layouts of fba94bf, 22:16 to 22:56) gave ``SIGNOFF PASS`` on both
+revisions, 30 checks each, with ``[frozen]`` ports, pins, pin order and
+outline against release 2.1's final DEF of the same revision. The rows they
+wrote are in ``signoff.csv``. A first whole run of revision A, a little
+earlier, named the workload run as ``test=workload``, which the grade's
+bench calls ``test=workload,period_ns=7.5``, so its power and IR checks
+could not run, and a record run of A was stopped by the machine's memory
+limit beside five other jobs; both were run again as above.
+
+.. code-block:: text
+
+   SIGNOFF PASS rxdm_2lane_fast: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS rxdm_2lane_revb_fast: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures at 7.5 ns
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup, slow corner, functional
+     - +0.427 ns
+     - +0.113 ns
+   * - hold, fast corner, both modes
+     - +0.086 ns
+     - +0.092 ns
+   * - setup in scan shift at 25 MHz
+     - +3.420 ns
+     - +2.747 ns
+   * - static IR drop, whole workload run
+     - 0.101%
+     - 0.108%
+   * - power over the workload run, sign-off's figure
+     - 20.08 mW
+     - 20.14 mW
+   * - cells at synthesis (sign-off's count), placed cells
+     - 40,375, 55,559
+     - 40,375, 55,462
+   * - coverage, lines and branches
+     - 99.7%, 99.3%
+     - same RTL
+   * - mutants, all modules and control logic
+     - 30 of 30, 19 of 20
+     - same RTL
+   * - DRC, LVS, antennas, router violations
+     - clean, 0
+     - clean, 0
+
+The surviving control mutant is release 2.1's, an estimate read for a pair
+without a used carrier. ``make PART=2lane_fast estimate-check``, which binds a
+checker into the RTL and into the synthesized netlist while ten bench runs
+play, catches it on either carrier (``tb/README.rst``).
+
+Own checks
+----------
+
+``make -k PART=2lane_fast part-checks`` (working build, 22:20 to 22:48)
+passed every check on both revisions, and each bad input that the target
+runs failed as it must. The bad copies of the four-state, robust-read,
+``LAST_PAIR`` and pin checks belong to the one-lane part's own checks and
+were not run on the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan, keep-out, utilization, chains
+     - A 49.02%, B 55.01% without spares; nine chains of 866 flops (eight)
+       and 92; the keep-out copy without its Metal3 blockage fails
+   * - spares against their plan
+     - A 48 groups, farthest flop 196.1 um; B 49 groups, 197.6 um; both bad
+       copies fail
+   * - scan shift through nine chains, final netlist
+     - every pattern out after the chain's length, A and B
+   * - scan capture through every clock gate
+     - pass on A and B; the copy with a gate's test enable broken fails
+   * - four-state reset on the RTL and the netlist
+     - no control output unknown after reset
+   * - clock report, both corners and both modes
+     - pass on A and B; the late-SRAM copy and the impossible plan fail
+   * - pins of B against A
+     - north 20, south 107 and west 62 pins identical, 152 east pins in
+       order, moved -236.640 um
+   * - robust-buffer reads, ``LAST_PAIR`` rule, estimate reads
+     - pass in every run with checked events (16,664 robust reads in
+       ``workload``, 230 ``LAST_PAIR`` writes in ``collide``, 3,838 pairs
+       without a used carrier); the estimate check's two bad copies fail
+   * - equivalence in two steps
+     - synthesized netlist against the RTL, then each routed netlist
+       against it: exit 0
+   * - views
+     - 7 of 7 items on A and on B; the broken views fail

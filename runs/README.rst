@@ -428,3 +428,33 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - 0
      -
      - ``08_spares.rst``
+   * - release 3.0 baseline: release 2.1's layouts timed at 7.5 ns
+     - fba94bf, working build (2.1's layouts of the clean build of 15d9c2a)
+     - sign-off's slack check, by class
+     - -0.109, +0.030
+     - -0.224 (A)
+     - +0.084 (A)
+     -
+     -
+     - 2.1's
+     - ``16_fast_baseline.rst``
+   * - release 3.0, first layouts with the SRAM lead plan, both revisions
+     - fba94bf, working build
+     - routed, sign-off's slack and electrical checks passed
+     - +0.427, +0.113
+     - 0
+     - +0.086, +0.092
+     - 0
+     - 0
+     - 893,102 (A), 893,008 (B)
+     - ``17_release_3_0.rst``
+   * - release 3.0, sign-off with ``--record``, both revisions
+     - 2241f79 (layouts of fba94bf), working build
+     - ``SIGNOFF PASS`` for A and B (30 passed each), own checks passed
+     - +0.427, +0.113
+     - 0
+     - +0.086, +0.092
+     - 0
+     - 0
+     - 893,102, 893,008
+     - ``17_release_3_0.rst``, ``signoff.csv``
