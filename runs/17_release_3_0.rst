@@ -419,3 +419,93 @@ were not run on the grade.
        against it: exit 0
    * - views
      - 7 of 7 items on A and on B; the broken views fail
+
+Worst paths by mode and corner
+------------------------------
+
+From the record runs' reports (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``), leaving out the reset's recovery and removal checks, which
+sign-off reports in a group of their own and which pass with more than
+2 ns.
+
+.. list-table:: Revision A (ns)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - worst setup path
+     - hold
+     - worst hold path
+   * - func, slow
+     - +0.427
+     - ``u_robust_ram0`` read to ``read_data[24]``
+     - +0.297
+     - ``u_pack`` entry 5 to entry 3 of the other bank, bit 67
+   * - func, typical
+     - +1.449
+     - ``sb_ready`` to ``u_pack.occupancy[5]``
+     - +0.169
+     - ``host_addr[14]`` to ``u_host_bridge.held_address[14]``
+   * - func, fast
+     - +1.957
+     - ``sb_ready`` to ``u_pack.occupancy[5]``
+     - +0.086
+     - ``host_addr[14]`` to ``u_host_bridge.held_address[14]``
+   * - shift, slow
+     - +3.420
+     - ``rst_core_n`` to ``u_regs.slot_bank[12].entry[4]`` (reset bound)
+     - +0.297
+     - as in func
+   * - shift, typical
+     - +4.992
+     - as at the slow corner
+     - +0.169
+     - as in func
+   * - shift, fast
+     - +5.898
+     - as at the slow corner
+     - +0.086
+     - as in func
+
+.. list-table:: Revision B (ns)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - worst setup path
+     - hold
+     - worst hold path
+   * - func, slow
+     - +0.113
+     - ``u_input...g_carrier[0].carrier_y[1]`` to ``u_lane0.equalized_i[25]``
+     - +0.282
+     - ``u_tmap.pending1_last_byte[0]`` to ``u_regs.last_pair[4]``
+   * - func, typical
+     - +1.501
+     - ``sb_ready`` to ``u_pack.occupancy[5]``
+     - +0.172
+     - as at the slow corner
+   * - func, fast
+     - +2.029
+     - ``sb_ready`` to ``u_pack.occupancy[5]``
+     - +0.092
+     - ``fft_pair[6]`` to ``u_input.in_pair[6]``
+   * - shift, slow
+     - +2.747
+     - ``rst_core_n`` to ``u_tmap.word[5]`` (reset bound)
+     - +0.282
+     - as in func
+   * - shift, typical
+     - +4.603
+     - as at the slow corner
+     - +0.172
+     - as in func
+   * - shift, fast
+     - +5.649
+     - as at the slow corner
+     - +0.092
+     - as in func
+
+Hold in shift mode equals functional hold on both revisions, so the scan
+paths between registers that the lead schedule moved hold as well; the lead
+moves only the SRAM clock pins, which no scan path ends on.
