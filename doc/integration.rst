@@ -609,7 +609,7 @@ full-rate power scales with the clock.
      - 2.94 mW
    * - scan shift at 25 MHz, random data on all nine chains
      - one shift of the longest chain
-     - not measured
+     - 27.40 mW
      - 27.48 mW
 
 .. list-table:: Leakage of both grades, from the final layouts (mW)

@@ -281,8 +281,9 @@ counted exactly the block draws 22% more at full rate, which scales the drop
 to about 0.12% and 0.14%, far inside the 3% limit.
 
 Scan shift at 25 MHz with random data on all nine chains (``make
-PART=2lane_fast REV=B scan-power``) takes 27.48 mW on B (2.1: 27.77 mW),
-since the shift clock does not change with the grade.
+PART=2lane_fast REV=A scan-power`` and ``REV=B``) takes 27.40 mW on A and
+27.48 mW on B (2.1: 27.50 and 27.77 mW), since the shift clock does not
+change with the grade.
 
 ``make PART=2lane_fast leakage`` and ``PART=2lane_power leakage`` take the
 leakage of each final layout at the three corners with sign-off's Liberty
