@@ -510,3 +510,21 @@ sign-off reports in a group of their own and which pass with more than
 Hold in shift mode equals functional hold on both revisions, so the scan
 paths between registers that the lead schedule moved hold as well; the lead
 moves only the SRAM clock pins, which no scan path ends on.
+
+Clean builds
+------------
+
+The clock grades changed the shared mode files, the flow's settings and the
+clock script, which are stage inputs of every release. In a fresh clone of
+491c3a3 with an empty build folder and an empty home, ``make
+signoff-2lane-power`` ran to exit 0 in 10,455 s (2026-12-21, 20:36 to
+23:30): ``SIGNOFF PASS`` for ``rxdm_2lane_power`` and
+``rxdm_2lane_revb_power`` (30 passed each), every own check passing and each
+bad input failing as it must, the final DEFs of release 2.0 (built first
+for the frozen pins) and of release 2.1 byte-identical to the clean build of
+15d9c2a, and the power windows and the SRAMs counted edge by edge equal to
+release 2.1's figures (41.613 and 41.396 mW at full rate). The working
+build at fba94bf, whose one-lane stage inputs are 491c3a3's, also rebuilt
+release 1.0's revision A layout with a final DEF byte-identical to a build
+of a3aa45d made beside it. ``make
+signoff-1lane`` was not run again.

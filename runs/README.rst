@@ -458,3 +458,15 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - 0
      - 893,102, 893,008
      - ``17_release_3_0.rst``, ``signoff.csv``
+   * - release 2.1 after the clock grades, ``make signoff-2lane-power`` in a
+       clean clone
+     - 491c3a3
+     - ``SIGNOFF PASS`` for A and B, own checks passed, 10,455 s; final DEFs
+       of 2.0 and 2.1 as the clean build of 15d9c2a
+     - +0.901, +1.040
+     - 0
+     - +0.084, +0.084
+     - 0
+     - 0
+     - unchanged
+     - ``17_release_3_0.rst``
