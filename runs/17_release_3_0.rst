@@ -528,3 +528,11 @@ build at fba94bf, whose one-lane stage inputs are 491c3a3's, also rebuilt
 release 1.0's revision A layout with a final DEF byte-identical to a build
 of a3aa45d made beside it. ``make
 signoff-1lane`` was not run again.
+
+``.ci/run`` in a fresh clone of 719e7fa with an empty home ran to exit 0 in
+1,606 s beside the grade's clean build, with the grade's lock, design, bench,
+coverage and mutant checks added to ``make ci``. Sign-off's SDC check
+notes for the grade that design.json's ``flow.sdc`` names
+``constraints/rxdm_func.sdc``, the mode file, while the main mode lists the
+grade's entry file; the note fails nothing, and design.json stays as it is
+because the synthesis stamp hashes it.

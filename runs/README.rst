@@ -470,3 +470,14 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - 0
      - unchanged
      - ``17_release_3_0.rst``
+   * - ``.ci/run`` in a clean clone with an empty home
+     - 719e7fa
+     - exit 0 in 1,606 s, with the grade's lock, design, bench, coverage and
+       mutant checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``17_release_3_0.rst``
