@@ -661,8 +661,9 @@ What is not done or not checked
        release 1.0 layouts (``runs/05_release.rst``), on both release
        1.1 layouts (``runs/07_release_1_1.rst``), on both release 1.2
        layouts (``runs/08_spares.rst``), on both release 1.3 layouts
-       (``runs/10_release_1_3.rst``), and on both layouts of releases 2.0
-       and 2.1 (``runs/15_release_2_1.rst``).
+       (``runs/10_release_1_3.rst``), on both layouts of releases 2.0
+       and 2.1 (``runs/15_release_2_1.rst``), and on both layouts of
+       release 3.0 (``runs/17_release_3_0.rst``).
    * - IR drop from the chip's supplies
      - The block's drop is taken with ideal TopMetal1 straps.
    * - ``clk_host`` above 50 MHz

@@ -16,10 +16,13 @@ applies to a copy. Revision A was synthesized at 7.5 ns and laid out in
 netlist in 2.1's narrower outline. No pipeline stage was added, so every
 cycle figure of :doc:`interface` is 2.1's.
 
-Both revisions gave ``SIGNOFF PASS`` at 7.5 ns (30 checks each, with
-``[frozen]`` ports, pins, pin order and outline against 2.1's final DEF of
-the same revision) in the working build, where every figure below comes
-from (``runs/17_release_3_0.rst``).
+Release 3.0 is commit eec42bd. Both revisions gave ``SIGNOFF PASS`` at
+7.5 ns (30 checks each, with ``[frozen]`` ports, pins, pin order and outline
+against 2.1's final DEF of the same revision) in the working build, where
+every figure below comes from, and again in a fresh clone with an empty
+build folder, by ``make signoff-2lane-fast``, with every record item equal
+to the working build's and every own check passing
+(``runs/17_release_3_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +81,9 @@ Open items of the release:
   more at 7.5 ns (``runs/16_fast_baseline.rst``).
 * Revision B's setup margin, +0.113 ns on a lane's equalizer product, is just
   above the +0.1 ns aim.
-* The kit's extra DRC rules are not part of the routine sign-off runs; a
-  separate run of them on each layout was started with the release.
+* The kit's extra DRC rules are not part of the routine sign-off runs. A
+  separate run with them passed on both layouts (862 rules, no marker;
+  ``runs/17_release_3_0.rst``, Extra DRC rules).
 
 Release 2.1
 -----------

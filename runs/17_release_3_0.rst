@@ -536,3 +536,25 @@ notes for the grade that design.json's ``flow.sdc`` names
 ``constraints/rxdm_func.sdc``, the mode file, while the main mode lists the
 grade's entry file; the note fails nothing, and design.json stays as it is
 because the synthesis stamp hashes it.
+
+The grade's own clean build: a fresh clone of 2241f79 with an empty build
+folder and an empty home ran ``make signoff-2lane-fast`` from 22:16 and
+stopped after 25 minutes at release 2.1 revision B's view check, which wants
+release 2.0's layout as its reference for B's pins. Commit 7d77c99 lets the
+grade's target build 2.1's layouts without their views and adds revision A's
+record row, and eec42bd makes the bad macro dump independent of the clock
+period; neither changes a stage input. The clone was brought to eec42bd and
+``make signoff-2lane-fast`` ran again in the same build folder from 22:57.
+It gave ``SIGNOFF PASS`` for ``rxdm_2lane_fast`` and
+``rxdm_2lane_revb_fast`` (30 passed each, record 23 of 23 against the rows
+of the working build), final DEFs byte-identical to the working build's,
+GDS files whose contents KLayout's layout compare finds identical, and every
+own check of ``part-checks`` passing on both revisions.
+
+Extra DRC rules
+---------------
+
+``make PART=2lane_fast REV=A extra-drc`` and ``REV=B`` ran sign-off's DRC
+with the kit's 862 extra rules, on one core each, on the working build's
+layouts, whose DEFs and GDS contents equal the clean build's: ``PASS drc``
+with no violation on A (13,109 s) and on B (11,955 s).

@@ -481,3 +481,25 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      -
      -
      - ``17_release_3_0.rst``
+   * - release 3.0, ``make signoff-2lane-fast`` in a clean clone
+     - 2241f79, then eec42bd in the same build folder (no stage input
+       changed)
+     - ``SIGNOFF PASS`` for A and B, record 23 of 23, own checks passed;
+       final DEFs as the working build's
+     - +0.427, +0.113
+     - 0
+     - +0.086, +0.092
+     - 0
+     - 0
+     - 893,102, 893,008
+     - ``17_release_3_0.rst``
+   * - the kit's extra DRC rules on the layouts of 3.0
+     - fba94bf, working build (DEFs as the clean build's)
+     - ``PASS drc`` with 862 rules on A and B (13,109 s, 11,955 s)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``17_release_3_0.rst``
