@@ -548,8 +548,11 @@ period; neither changes a stage input. The clone was brought to eec42bd and
 It gave ``SIGNOFF PASS`` for ``rxdm_2lane_fast`` and
 ``rxdm_2lane_revb_fast`` (30 passed each, record 23 of 23 against the rows
 of the working build), final DEFs byte-identical to the working build's,
-GDS files whose contents KLayout's layout compare finds identical, and every
-own check of ``part-checks`` passing on both revisions.
+GDS files whose contents KLayout's layout compare finds identical, every
+own check of ``part-checks`` passing on both revisions with each bad input
+failing, and power windows and SRAM counts equal to the working build's to
+the last digit (47.162 and 47.332 mW at full rate). The second pass ended
+with exit 0 after 7,991 s, the first had taken 1,515 s.
 
 Extra DRC rules
 ---------------

@@ -484,7 +484,8 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
    * - release 3.0, ``make signoff-2lane-fast`` in a clean clone
      - 2241f79, then eec42bd in the same build folder (no stage input
        changed)
-     - ``SIGNOFF PASS`` for A and B, record 23 of 23, own checks passed;
+     - ``SIGNOFF PASS`` for A and B, record 23 of 23, own checks, power
+       windows and SRAM counts passed, exit 0 after 1,515 s and 7,991 s;
        final DEFs as the working build's
      - +0.427, +0.113
      - 0
