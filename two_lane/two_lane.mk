@@ -9,12 +9,13 @@ RELEASE_2_0_PATCHES := eco/last_pair.patch eco/bench_gaps.patch eco/release_1_3.
 POWER_BENCH_PATCH := two_lane/power_bench.patch
 RELEASE_2_1_PATCHES := $(RELEASE_2_0_PATCHES) $(POWER_BENCH_PATCH) two_lane/release_2_1_bench.patch \
   two_lane/rxdm_2lane_power.patch
+RELEASE_3_0_PATCHES := $(RELEASE_2_1_PATCHES) two_lane/release_3_0_bench.patch two_lane/rxdm_2lane_fast.patch
 ifeq ($(PART),2lane)
 PART_PATCHES := $(RELEASE_2_0_PATCHES)
 else ifeq ($(PART),2lane_power)
-PART_PATCHES := $(RELEASE_2_1_PATCHES)
+PART_PATCHES := $(RELEASE_2_1_PATCHES) two_lane/busy.patch two_lane/rxdm_2lane_2_2.patch
 else
-PART_PATCHES := $(RELEASE_2_1_PATCHES) two_lane/release_3_0_bench.patch two_lane/rxdm_2lane_fast.patch
+PART_PATCHES := $(RELEASE_3_0_PATCHES) two_lane/busy.patch two_lane/rxdm_2lane_3_1.patch
 endif
 
 # The bench's clk_core period for the power, glitch and checker runs of a release
