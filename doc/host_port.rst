@@ -33,9 +33,10 @@ acknowledge has fallen. A new request is forwarded only while the synchronized
 engaged level is low, so an acknowledge still on its way from an earlier
 access is never taken for the new one.
 
-For a register access, ``host_ack`` rises 4 or 5 ``clk_host`` cycles after the
-edge that first samples ``host_req``, and the next request can be forwarded 7
-or 8 cycles after that edge.
+With ``clk_host`` at 50 MHz and ``clk_core`` at its rated frequency, a register
+access raises ``host_ack`` 4 or 5 ``clk_host`` cycles after the edge that first
+samples ``host_req``, and the next request can be forwarded 7 or 8 cycles after
+that edge.
 
 Both buses are stable across their crossing. The held bus changes only at a
 forward, and a forward needs the core to be idle with the request level low.
@@ -124,7 +125,7 @@ both. An acknowledge is delivered only if that edge saw it without the reset.
 Such an acknowledge belongs to an access that finished before the reset, and
 its read data register is not reset, so ``host_rdata`` is that access's data.
 This sets what "before the core reset" means at the port. ``host_ack`` can
-still rise up to two ``clk_host`` cycles (40 ns) after ``rst_core_n`` falls,
+still rise up to three ``clk_host`` cycles (60 ns) after ``rst_core_n`` falls,
 and it then carries the result of the access performed before the reset.
 
 An acknowledge that the bridge has not delivered is dropped. The request level

@@ -291,9 +291,10 @@ synchronizer on its own clock.
        contents are kept. A host request waits and is served after the reset,
        and an acknowledge already on ``host_ack`` holds until ``host_req``
        falls.
-     - ``fft_ready``, ``fc_ready`` and ``sb_valid`` are low during the reset
-       and at the first three ``clk_core`` edges after its release. The
-       first FFT or frame-control transfer can be taken at the fourth edge.
+     - ``fft_ready`` and ``sb_valid`` are low during the reset and at the
+       first three ``clk_core`` edges after its release, and ``fc_ready``
+       also at the fourth. The first FFT transfer can be taken at the fourth
+       edge, the first frame-control transfer at the fifth.
    * - ``rst_host_n``
      - Returns the register port to idle and holds ``host_ack`` low. An
        access that the core had already started is finished. The datapath is

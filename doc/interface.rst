@@ -139,8 +139,9 @@ register. An access follows the four-phase protocol:
 
 The block samples address, direction and write data once, when it forwards
 the request to the core clock, so the host may change them after ``host_ack``
-rises. A register access raises ``host_ack`` 4 or 5 ``clk_host`` cycles after
-the edge that first samples ``host_req``, and a RAM access waits in addition for
+rises. With ``clk_host`` at 50 MHz and ``clk_core`` at its rated frequency, a
+register access raises ``host_ack`` 4 or 5 ``clk_host`` cycles after the edge
+that first samples ``host_req``, and a RAM access waits in addition for
 an idle cycle of its RAM. :doc:`host_port` gives the crossing in detail.
 
 Waiting for a RAM
@@ -256,7 +257,7 @@ earlier releases ``0x0002`` is unmapped and reads 0.
      - 15:0 ``hI``, 31:16 ``hQ``
      - none
 
-Unused bits read as 0. ``K`` above 2,048 is taken as 2,048. A write to
+Unused bits read as 0. ``K`` above 2,048 is stored, and read back, as 2,048. A write to
 ``RELEASE`` is acknowledged and changes no register.
 
 Symbol length changes
@@ -278,7 +279,8 @@ boundary. It is one when all of these hold:
 * the last payload pair of the last frame has left the input queue, that is
   its tone-map codes have been taken
 * the input stage either takes the last pair of a preamble symbol in this
-  cycle, or takes no pair while the expected pair index is 0
+  cycle, or takes no pair (a dropped pair is not taken) while the expected
+  pair index is 0
 
 A write performed in a boundary cycle takes effect at once, and the next pair
 that the input stage takes is checked against the new value. A write performed
@@ -405,6 +407,10 @@ Colliding requests
        loaded between frames
    * - host write to an estimate while a preamble writes the same pair
      - the order is free; the value left is either one
+   * - host write to an estimate that the open frame's payload pairs read
+     - a pair that reads the estimate after the write has landed uses the
+       new value; which pair first sees it is free, so estimates should be
+       written between frames
    * - host write to ``SLOT``, ``NOISE`` during a frame
      - applies from the next FC word on
    * - host write to ``LAST_PAIR`` during a frame or a preamble symbol

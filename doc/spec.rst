@@ -55,14 +55,15 @@ Pair sequencing
 
 The block keeps one expected pair index for preamble and payload pairs. It is
 0 after reset and after each symbol's pair ``LAST_PAIR``, and it steps by one
-on every pair that is taken. A pair whose ``fft_pair`` differs from the
-expected index is accepted and dropped, the sticky error ``ERR_ORDER`` is set,
-and the expected index stays as it was. The block does not resynchronize by
-itself, so a lost pair stalls the symbol until the FFT sends the expected
-index or a core reset.
+on every pair that is taken. A pair that is accepted and dropped (out of
+order, a payload pair with no frame open, or type 3) is not taken and leaves
+the expected index as it is. A pair whose ``fft_pair`` differs from the
+expected index is accepted and dropped, and the sticky error ``ERR_ORDER`` is
+set. The block does not resynchronize by itself, so a lost pair stalls the
+symbol until the FFT sends the expected index or a core reset.
 
-A payload pair that arrives while no frame is open is accepted and dropped,
-and it sets ``ERR_NOFRAME``. It does not move the expected index.
+A payload pair that arrives while no frame is open is accepted and dropped. A
+payload pair with no frame open sets ``ERR_NOFRAME`` alone, whatever its index.
 
 In release 1.0, ``LAST_PAIR`` must only be written while no frame is open and
 no preamble is in progress, and a write at another time gives a symbol length
@@ -125,7 +126,8 @@ Pair ``p`` is stored in estimate bank ``p[0]`` at address ``p[9:1]`` as one
 
 Because smoothing needs the next pair, pair ``p`` is written only after pair
 ``p+1`` has been taken, and the last two pairs are written after the symbol's
-last pair. A payload pair is held inside the block until every write of an
+last pair. These writes can wait behind the pairs queued ahead of them, and
+``STATUS`` bit 9 reads 1 until the last one has landed. A payload pair is held inside the block until every write of an
 earlier preamble has ended, so it never reads a stale or half-written
 estimate.
 
@@ -250,7 +252,7 @@ An FC word with ``fc_robust`` not 0 opens a robust frame with ``C`` copies:
 
 In a robust frame every carrier whose code is 1 to 7 carries QPSK, whatever
 its code, and gives the two soft bits I0 and Q0. Codes 0 and 8 to 15 mark
-notched carriers, which carry nothing. The used carriers of a symbol,
+notched carriers, which carry nothing, and 8 to 15 still set ``ERR_CODE``. The used carriers of a symbol,
 counted in carrier order from 0, give the bit positions ``b = 0 .. 2U-1``,
 where ``U`` is their number: used carrier ``u`` gives ``b = 2u`` (I0) and
 ``b = 2u + 1`` (Q0).
