@@ -138,7 +138,7 @@ endif
 $(eval $(call stage,route,$(BUILD)/cts.odb))
 $(eval $(call stage,eco,$(BUILD)/route.odb))
 endif
-$(eval $(call stage,final,$(BUILD)/eco.odb scripts/merge_gds.py scripts/layout_png.py scripts/abstract_keepout.py))
+$(eval $(call stage,final,$(BUILD)/eco.odb scripts/merge_gds.py scripts/layout_png.py scripts/abstract_keepout.py flow/def_extract.tcl scripts/def_wire_order.py))
 
 # Hand-off views and their check
 include flow/views.mk
@@ -149,7 +149,7 @@ include eco/eco.mk eco/spare.mk eco/metal1.mk
 final: views
 
 # Sign-off of both revisions, with the project's own checks
-include tools/checks.mk scripts/checks.mk tools/eco_checks.mk scripts/masks.mk scripts/spares.mk scripts/power.mk
+include tools/checks.mk scripts/checks.mk tools/eco_checks.mk scripts/masks.mk scripts/spares.mk scripts/power.mk scripts/size.mk
 
 # Revision A's layout of the same release, whose pins revision B keeps
 REFERENCE_DEF := $(if $(filter 2lane_fast,$(PART)),build/rxdm_2lane_fast/final.def,build/$(TOP)$(if $(ECO),_$(ECO))/final.def)

@@ -28,3 +28,17 @@ report_design_area
 
 exec python3 $root_dir/scripts/merge_gds.py --top $design $build_dir/final.def $build_dir/final.gds >@ stdout 2>@ stderr
 exec python3 $root_dir/scripts/layout_png.py $build_dir/final.def $build_dir/final.png >@ stdout 2>@ stderr
+
+# Read back from the file, a net can extract in pieces where the router listed a branch before
+# the path it starts on. Such nets are written again in connected order, and the DEF must then
+# extract whole, as sign-off reads it.
+set readback_spef $build_dir/final_readback.spef
+exec openroad -exit -no_init -no_splash -threads $threads $flow_dir/def_extract.tcl \
+    >& $build_dir/logs/final_readback.log
+set order [exec python3 $root_dir/scripts/def_wire_order.py --spef $readback_spef $build_dir/final.def $build_dir/final.def]
+puts $order
+if {![string match "wire order: 0 nets*" $order]} {
+    exec openroad -exit -no_init -no_splash -threads $threads $flow_dir/def_extract.tcl \
+        >& $build_dir/logs/final_readback.log
+    puts [exec python3 $root_dir/scripts/def_wire_order.py --spef $readback_spef --check $build_dir/final.def]
+}
