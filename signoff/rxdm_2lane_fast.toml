@@ -1,4 +1,4 @@
-# rxdm_2lane revision A, release 3.0: release 2.1 at the 133.3 MHz grade (clk_core at 7.5 ns), in 2.1's outline and pins
+# rxdm_2lane revision A, release 3.1: release 3.0 (the 133.3 MHz grade, clk_core at 7.5 ns) with the packer in STATUS busy, in 2.1's outline and pins
 include = "signoff/rxdm_2lane_fast.limits.toml"
 design = "build/2lane_fast/design.json"
 patience = 3

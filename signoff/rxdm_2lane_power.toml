@@ -1,4 +1,4 @@
-# rxdm_2lane revision A, release 2.1: release 2.0 with its power lowered, in 2.0's outline and pins
+# rxdm_2lane revision A, release 2.2: release 2.1 (release 2.0 with its power lowered) with the packer in STATUS busy, in 2.0's outline and pins
 include = "signoff/rxdm_2lane.limits.toml"
 design = "build/2lane_power/design.json"
 patience = 3

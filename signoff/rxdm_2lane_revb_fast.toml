@@ -1,4 +1,4 @@
-# rxdm_2lane revision B, release 3.0: revision A's frozen netlist of the 133.3 MHz grade placed and routed again
+# rxdm_2lane revision B, release 3.1: revision A's frozen netlist of the 133.3 MHz grade placed and routed again
 # on release 2.1's narrower die and pins
 include = "signoff/rxdm_2lane_fast.limits.toml"
 design = "build/2lane_fast/design.json"

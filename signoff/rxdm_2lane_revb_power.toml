@@ -1,4 +1,4 @@
-# rxdm_2lane revision B, release 2.1: revision A's frozen netlist placed and routed again on
+# rxdm_2lane revision B, release 2.2: revision A's frozen netlist placed and routed again on
 # release 2.0's narrower die and pins
 include = "signoff/rxdm_2lane.limits.toml"
 design = "build/2lane_power/design.json"

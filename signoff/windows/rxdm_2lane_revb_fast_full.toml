@@ -1,4 +1,4 @@
-# Release 3.0 revision B, power over the full-rate window of the workload run
+# Release 3.1 revision B, power over the full-rate window of the workload run
 include = "signoff/rxdm_2lane_fast.limits.toml"
 design = "build/2lane_fast/design.json"
 patience = 3

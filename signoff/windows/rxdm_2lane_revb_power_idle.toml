@@ -1,4 +1,4 @@
-# Release 2.1 revision B, power over the idle window of the host run
+# Release 2.2 revision B, power over the idle window of the host run
 include = "signoff/rxdm_2lane.limits.toml"
 design = "build/2lane_power/design.json"
 patience = 3
