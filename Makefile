@@ -14,16 +14,17 @@ endif
 
 # PART=2lane builds the two-lane part, rxdm_2lane, from its own patched copy of the release 1.3
 # sources (two_lane/two_lane.mk), PART=2lane_power its release 2.1 and PART=2lane_fast its
-# release 3.0, the 133.3 MHz grade. Without it the one-lane part rxdm is built.
+# release 3.0, the 133.3 MHz grade. PART=1lane builds release 1.4 of the one-lane part as a new
+# layout with spares (one_lane/one_lane.mk). Without PART, release 1.0 of rxdm is built.
 PART ?=
-ifeq ($(PART),)
+ifeq ($(filter-out 1lane,$(PART)),)
   TOP := rxdm
 else ifneq ($(filter 2lane 2lane_power 2lane_fast,$(PART)),)
   TOP := rxdm_2lane
 else
-  $(error PART must be empty, 2lane, 2lane_power or 2lane_fast)
+  $(error PART must be empty, 1lane, 2lane, 2lane_power or 2lane_fast)
 endif
-BUILD := build/$(TOP)$(if $(filter B,$(REV)),_revb)$(if $(filter 2lane_power,$(PART)),_power)$(if $(filter 2lane_fast,$(PART)),_fast)
+BUILD := build/$(TOP)$(if $(filter B,$(REV)),_revb)$(if $(filter 2lane_power,$(PART)),_power)$(if $(filter 2lane_fast,$(PART)),_fast)$(if $(filter 1lane,$(PART)),_1lane)
 CONFIG := signoff/$(notdir $(BUILD)).toml
 
 # Each later release starts from revision REV's routed database of the one before: the
@@ -59,6 +60,8 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SYNTH_DIR := build/synth
 SYNTH_DEPS := design.json $(RTL)
 SYNTH_STAMPED := $(SYNTH_DEPS)
+else ifeq ($(PART),1lane)
+include one_lane/one_lane.mk
 else
 include two_lane/two_lane.mk
 endif
@@ -99,7 +102,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 synth: $(SYNTH_NETLIST)
 
 # Layout stages
-FLOW_COMMON := flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_SOURCES) $(if $(PART),flow/rxdm_2lane.tcl)
+FLOW_COMMON := flow/config.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SDC_SOURCES) $(if $(filter 2lane%,$(PART)),flow/rxdm_2lane.tcl)
 
 # Settings of a later release of the part, read after the part's own; those of release 3.0 read
 # release 2.1's first.
@@ -109,6 +112,9 @@ export PART_SETTINGS := $(CURDIR)/flow/rxdm_2lane_power.tcl
 else ifeq ($(PART),2lane_fast)
 FLOW_COMMON += flow/rxdm_2lane_power.tcl flow/rxdm_2lane_fast.tcl
 export PART_SETTINGS := $(CURDIR)/flow/rxdm_2lane_fast.tcl
+else ifeq ($(PART),1lane)
+FLOW_COMMON += flow/rxdm_1lane.tcl
+export PART_SETTINGS := $(CURDIR)/flow/rxdm_1lane.tcl
 else
 unexport PART_SETTINGS
 endif
@@ -152,7 +158,7 @@ final: views
 include tools/checks.mk scripts/checks.mk tools/eco_checks.mk scripts/masks.mk scripts/spares.mk scripts/power.mk
 
 # Revision A's layout of the same release, whose pins revision B keeps
-REFERENCE_DEF := $(if $(filter 2lane_fast,$(PART)),build/rxdm_2lane_fast/final.def,build/$(TOP)$(if $(ECO),_$(ECO))/final.def)
+REFERENCE_DEF := $(if $(filter 2lane_fast,$(PART)),build/rxdm_2lane_fast/final.def,$(if $(filter 1lane,$(PART)),build/rxdm_1lane/final.def,build/$(TOP)$(if $(ECO),_$(ECO))/final.def))
 
 floorplan-check:
 	python3 scripts/check_floorplan.py --revision $(REV) --chains $(BUILD)/scan_chains.json \
@@ -180,12 +186,15 @@ extra-drc:
 	! grep -q extra_rules $(EXTRA_DRC)/$(notdir $(CONFIG))
 	signoff run $(EXTRA_DRC)/$(notdir $(CONFIG)) --only drc --out $(EXTRA_DRC)/out_$(notdir $(BUILD)) -j 1
 
-# The one-lane line and the two-lane part
+# Release 1.4 of the one-lane part and the two-lane part
 signoff:
 	$(MAKE) signoff-1lane
 	$(MAKE) signoff-2lane
 	$(MAKE) signoff-2lane-power
 	$(MAKE) signoff-2lane-fast
+
+signoff-1lane:
+	$(MAKE) PART=1lane part-signoff
 
 signoff-2lane:
 	$(MAKE) PART=2lane part-signoff
@@ -196,14 +205,9 @@ signoff-2lane-power:
 signoff-2lane-fast:
 	$(MAKE) PART=2lane_fast part-signoff
 
-# Release 1.0 first, then the functional ECO on its databases (1.1), the spare cells (1.2) and the
-# metal-only change on them (1.3)
-signoff-1lane:
-	$(MAKE) release-signoff
-	$(MAKE) eco-signoff
-	$(MAKE) spare-signoff
-	$(MAKE) metal1-signoff
-
+# Releases 1.0 to 1.3 of the one-lane part, each on its own: release 1.0, then the functional ECO
+# on its databases (eco-signoff, 1.1), the spare cells (spare-signoff, 1.2) and the metal-only
+# change on them (metal1-signoff, 1.3)
 release-signoff:
 	$(MAKE) REV=A views
 	$(MAKE) REV=B views
@@ -224,6 +228,8 @@ equiv: $(BUILD)/place.odb
 	@mkdir -p $(LOGS)
 ifeq ($(PART),)
 	$(call equiv_run,$(BUILD)/place.v,build/equiv/$(REV),$(SYNTH_DIR)/stages,$(LOGS)/equiv.log)
+else ifeq ($(PART),1lane)
+	$(call equiv_run,$(BUILD)/place.v,build/equiv/$(notdir $(BUILD))_place,$(SYNTH_DIR)/stages,$(LOGS)/equiv.log,$(PART_DESIGN))
 else
 	$(MAKE) part-synth-equiv
 	$(call equiv_golden_run,$(BUILD)/place.v,build/equiv/$(notdir $(BUILD))_place,$(SYNTH_NETLIST),$(LOGS)/equiv.log,$(PART_DESIGN))
@@ -231,13 +237,10 @@ endif
 
 # Continuous integration, through global placement of revision A
 ci:
-	signoff run signoff/rxdm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_JOBS)
-	$(MAKE) REV=A place equiv early
-	python3 scripts/check_floorplan.py --revision A --chains $(BUILD)/scan_chains.json $(BUILD)/place.def
-	$(MAKE) eco-source
-	signoff run signoff/rxdm_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1 -j $(SIGNOFF_JOBS)
-	$(MAKE) metal1-source
-	signoff run signoff/rxdm_metal1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_metal1 -j $(SIGNOFF_JOBS)
+	$(MAKE) PART=1lane part-source
+	signoff run signoff/rxdm_1lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_1lane -j $(SIGNOFF_JOBS)
+	$(MAKE) PART=1lane REV=A place equiv early
+	python3 scripts/check_floorplan.py --revision A --chains build/rxdm_1lane/scan_chains.json build/rxdm_1lane/place.def
 	$(MAKE) PART=2lane part-source
 	signoff run signoff/rxdm_2lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_2lane -j $(SIGNOFF_JOBS)
 	$(MAKE) PART=2lane REV=A place equiv early

@@ -151,6 +151,11 @@ if {$design eq "rxdm_2lane"} {
     source $flow_dir/rxdm_2lane.tcl
 }
 
+# A new layout of the one-lane part reads its release's settings after these.
+if {$design eq "rxdm" && [info exists ::env(PART_SETTINGS)]} {
+    source $::env(PART_SETTINGS)
+}
+
 # Shared steps
 
 proc read_lefs {} {
