@@ -29,14 +29,17 @@ $(PART_DESIGN): $(PART_DIR)/source.inputs
 .PHONY: part-source part-equiv part-picture part-checks part-signoff
 part-source: $(PART_DESIGN)
 
-# Spare groups with release 1.2's mix, planned on the placed design
+# Spare groups with release 1.2's mix, planned on the placed design. The plan keeps every flop
+# within 190 um of a group, 10 um inside the rule, because repair after the tree moves flops: at
+# 200 um revision B's farthest flop went from 196.1 um at the plan to 202.6 um after routing.
 SPARE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SPARE_REACH := 190
 
 $(BUILD)/spare_plan.inputs: $(BUILD)/place.odb scripts/spare_plan.py FORCE
-	$(call stamp,$(BUILD)/place.def scripts/spare_plan.py,)
+	$(call stamp,$(BUILD)/place.def scripts/spare_plan.py,$(SPARE_REACH))
 
 $(BUILD)/spare_cells.tcl: $(BUILD)/spare_plan.inputs
-	python3 scripts/spare_plan.py $(BUILD)/place.def --mix release_1_2 --lef $(SPARE_LEF) --tcl $@ --plan $(BUILD)/spare_plan.json
+	python3 scripts/spare_plan.py $(BUILD)/place.def --mix release_1_2 --reach $(SPARE_REACH) --lef $(SPARE_LEF) --tcl $@ --plan $(BUILD)/spare_plan.json
 
 # Project checks on the release's RTL, bench and layouts
 PART_CHECKS := build/checks/1lane
