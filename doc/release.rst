@@ -247,6 +247,19 @@ Open items of the release:
   are flat, so this matters only to a simulation that compiles both parts'
   RTL together.
 
+Release 1.4
+-----------
+
+Release 1.4 of the one-lane part fixes ``STATUS`` busy, which now also
+counts the packer, and ``RELEASE`` reads 0x00000014. It is a new layout,
+not an ECO: ``make PART=1lane`` applies ``eco/busy.patch`` and
+``eco/release_1_4.patch`` after release 1.3's patches to a copy of the
+sources, synthesizes it and lays out both revisions with release 1.0's
+flow, in 1.0's outline and pins, with spare groups of release 1.2's mix
+placed before the clock tree. Release 1.4 is not signed off yet: both
+layouts pass every layout, timing and ``[frozen]`` check, and the bench
+checks wait for the release's bench patch (``runs/18_release_1_4.rst``).
+
 Release 1.3
 -----------
 

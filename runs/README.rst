@@ -14,7 +14,8 @@ Besides the records, this folder holds generated files: the layout pictures
 ``scripts/eco_png.py``, ``layout_a_metal1.png``, ``layout_2lane_a.png`` and
 ``layout_2lane_power_a.png`` by ``scripts/spare_png.py`` (``make
 part-picture`` writes the last two as ``spares.png`` in the build of
-releases 2.0 and 2.1, revision A),
+releases 2.0 and 2.1, revision A, and ``layout_1lane_a.png`` in that of
+release 1.4, with ``PART=1lane``),
 and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3's change onto spares
 (``spare_map_a.json`` and ``spare_map_b.json``, written by
 ``scripts/eco_patch.py`` as ``spare_map.json`` in each revision's build), and
@@ -504,3 +505,24 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - 0
      -
      - ``17_release_3_0.rst``
+   * - release 1.4, first layouts with spares planned at a 200 um reach
+     - b5d2659, working build
+     - routed; spare check failed on B, a flop 202.6 um from its group
+     - +0.792, +0.833 (router's timer)
+     - 0
+     - +0.088, +0.087 (router's timer)
+     - 0
+     - 0
+     -
+     - ``18_release_1_4.rst``
+   * - release 1.4, sign-off of A and B with ``--record``
+     - a2a3146, working build
+     - ``SIGNOFF FAIL`` for A and B, 25 passed, bench, coverage, mutants
+       and gate-level runs failing on the bench's ``RELEASE`` value
+     - +0.802, +0.834
+     - 0
+     - +0.083, +0.076
+     - 0
+     - 0
+     - 727,872, 719,038
+     - ``18_release_1_4.rst``

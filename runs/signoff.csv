@@ -14,6 +14,21 @@ rxdm,setup_slack_ns,0.956923
 rxdm,synth_cells,30576
 rxdm,timed_endpoints,28032
 rxdm,wire_length_um,2.31139e+06
+rxdm_1lane,bench_fc_to_payload_cycles,1
+rxdm_1lane,bench_symbol_lane_cycles,2047
+rxdm_1lane,cell_area_um2,727872
+rxdm_1lane,core_area_um2,3.35263e+06
+rxdm_1lane,die_area_um2,3.43284e+06
+rxdm_1lane,excepted_endpoints,2410
+rxdm_1lane,exceptions,16
+rxdm_1lane,hold_slack_ns,0.082606
+rxdm_1lane,max_delays_ns,8.5
+rxdm_1lane,period_ns,8.51
+rxdm_1lane,power_mw,30.5127
+rxdm_1lane,setup_slack_ns,0.802393
+rxdm_1lane,synth_cells,30651
+rxdm_1lane,timed_endpoints,28116
+rxdm_1lane,wire_length_um,2.30883e+06
 rxdm_2lane,bench_fc_to_payload_cycles,1
 rxdm_2lane,bench_symbol_cycles,1024
 rxdm_2lane,cell_area_um2,901969
@@ -173,6 +188,21 @@ rxdm_revb,setup_slack_ns,0.774969
 rxdm_revb,synth_cells,30576
 rxdm_revb,timed_endpoints,28032
 rxdm_revb,wire_length_um,2.26767e+06
+rxdm_revb_1lane,bench_fc_to_payload_cycles,1
+rxdm_revb_1lane,bench_symbol_lane_cycles,2047
+rxdm_revb_1lane,cell_area_um2,719038
+rxdm_revb_1lane,core_area_um2,2.99414e+06
+rxdm_revb_1lane,die_area_um2,3.06928e+06
+rxdm_revb_1lane,excepted_endpoints,2410
+rxdm_revb_1lane,exceptions,16
+rxdm_revb_1lane,hold_slack_ns,0.076277
+rxdm_revb_1lane,max_delays_ns,8.5
+rxdm_revb_1lane,period_ns,8.51
+rxdm_revb_1lane,power_mw,29.0754
+rxdm_revb_1lane,setup_slack_ns,0.834355
+rxdm_revb_1lane,synth_cells,30651
+rxdm_revb_1lane,timed_endpoints,28116
+rxdm_revb_1lane,wire_length_um,2.20907e+06
 rxdm_revb_eco1,bench_fc_to_payload_cycles,1
 rxdm_revb_eco1,bench_symbol_lane_cycles,2047
 rxdm_revb_eco1,cell_area_um2,714888
