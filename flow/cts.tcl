@@ -23,6 +23,30 @@ proc pin_latency {pin scene} {
     return ""
 }
 
+proc clock_loads {net} {
+    set loads 0
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] || [$load getSigType] eq "CLOCK"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# Input of the buffer that drives a net, NULL at a port, a clock gate or an unconnected input
+proc net_driver_input {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set input [[$term getInst] findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                return $input
+            }
+            return NULL
+        }
+    }
+    return NULL
+}
+
 # Moves an SRAM clock pin one buffer up the tree
 proc pull_clock_pin {pin_name} {
     set iterm [[ord::get_db_block] findITerm $pin_name]
@@ -36,15 +60,13 @@ proc pull_clock_pin {pin_name} {
             return 0
         }
 
-        # The buffer above must stay within the fanout limit of 8.
-        set loads 0
-        foreach load [[$input getNet] getITerms] {
-            if {[$load isInputSignal] || [$load getSigType] eq "CLOCK"} {
-                incr loads
+        # The buffer above must stay within the fanout limit of 8. A full net is passed over for
+        # the one above it, a larger step, whose overshoot the trim can give back.
+        while {[clock_loads [$input getNet]] >= $::max_fanout} {
+            set input [net_driver_input [$input getNet]]
+            if {$input eq "NULL"} {
+                return 0
             }
-        }
-        if {$loads >= $::max_fanout} {
-            return 0
         }
         $iterm disconnect
         $iterm connect [$input getNet]

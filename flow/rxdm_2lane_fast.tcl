@@ -26,7 +26,5 @@ set sram_clock_leads [dict create \
     B {u_chest_ram0 0.44 u_chest_ram1 0.46 u_robust_ram0 0.53 u_robust_ram1 0.56
        u_tmap_ram0 0.38 u_tmap_ram1 0.36 u_tmap_ram2 0.60 u_tmap_ram3 0.61}]
 set sram_clock_lead [dict get $sram_clock_leads $revision]
-# Four steps left revision B's u_robust_ram0 and u_tmap_ram2 0.32 and 0.30 ns short of their
-# plan on release 3.1's layout, so a pin may climb up to eight buffers.
-set sram_pull_steps 8
+set sram_pull_steps 4
 set sram_lead_tolerance 0.25
