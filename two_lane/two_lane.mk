@@ -62,11 +62,17 @@ part-source: $(PART_DESIGN)
 # Spare groups, planned on the placed design by the rules of release 1.2 with the part's mix
 SPARE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
+# The tree and the repairs after it move flops by a few um. Release 2.2's first layouts had a flop
+# 201.2 um (A) and 202.2 um (B) from its nearest group, so its groups are planned within 190 um, as
+# release 1.4's are.
+SPARE_REACH := $(if $(filter 2lane_power,$(PART)),190)
+
 $(BUILD)/spare_plan.inputs: $(BUILD)/place.odb scripts/spare_plan.py FORCE
-	$(call stamp,$(BUILD)/place.def scripts/spare_plan.py,)
+	$(call stamp,$(BUILD)/place.def scripts/spare_plan.py,$(SPARE_REACH))
 
 $(BUILD)/spare_cells.tcl: $(BUILD)/spare_plan.inputs
-	python3 scripts/spare_plan.py $(BUILD)/place.def --mix two_lane --lef $(SPARE_LEF) --tcl $@ --plan $(BUILD)/spare_plan.json
+	python3 scripts/spare_plan.py $(BUILD)/place.def --mix two_lane $(if $(SPARE_REACH),--reach $(SPARE_REACH)) --lef $(SPARE_LEF) \
+	  --tcl $@ --plan $(BUILD)/spare_plan.json
 
 # Project checks on the part's RTL, bench and layouts. The four-state bench and the LAST_PAIR
 # checker name the one-lane top, so the part gets copies that name its own.
