@@ -4,7 +4,8 @@
 PART_DIR := build/1lane
 PART_SRC := $(PART_DIR)/src
 PART_DESIGN := $(PART_DIR)/design.json
-PART_PATCHES := eco/last_pair.patch eco/bench_gaps.patch eco/release_1_3.patch eco/busy.patch eco/release_1_4.patch
+PART_PATCHES := eco/last_pair.patch eco/bench_gaps.patch eco/release_1_3.patch eco/busy.patch eco/release_1_4.patch \
+  eco/release_1_4_bench.patch
 
 RELEASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RELEASE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')

@@ -13,9 +13,9 @@ RELEASE_3_0_PATCHES := $(RELEASE_2_1_PATCHES) two_lane/release_3_0_bench.patch t
 ifeq ($(PART),2lane)
 PART_PATCHES := $(RELEASE_2_0_PATCHES)
 else ifeq ($(PART),2lane_power)
-PART_PATCHES := $(RELEASE_2_1_PATCHES) two_lane/busy.patch two_lane/rxdm_2lane_2_2.patch
+PART_PATCHES := $(RELEASE_2_1_PATCHES) two_lane/busy.patch two_lane/rxdm_2lane_2_2.patch two_lane/release_2_2_bench.patch
 else
-PART_PATCHES := $(RELEASE_3_0_PATCHES) two_lane/busy.patch two_lane/rxdm_2lane_3_1.patch
+PART_PATCHES := $(RELEASE_3_0_PATCHES) two_lane/busy.patch two_lane/rxdm_2lane_3_1.patch two_lane/release_3_1_bench.patch
 endif
 
 # The bench's clk_core period for the power, glitch and checker runs of a release
