@@ -484,6 +484,11 @@ library although some of their RTL modules share a name and differ.
 Power of the two-lane part
 --------------------------
 
+The power of releases 2.2 and 3.1 was not measured by window. Over the whole
+workload run sign-off gives them within 1.5% of releases 2.1 and 3.0, except
+release 2.2's revision B, 2.0% above 2.1's (``runs/19_release_2_2_3_1.rst``),
+so the figures below of 2.1 and 3.0 stand for them.
+
 Release 2.1 of ``rxdm_2lane`` replaces release 2.0's views in place, with
 the same ports, outline, pins, supply straps, keep-out and abstract, and
 ``RELEASE`` reading ``0x00000021``. Its power, at the typical corner
@@ -539,8 +544,8 @@ whose share of the 3% limit is the remaining 2.9%.
 Grades of the two-lane part
 ---------------------------
 
-Release 3.0 of ``rxdm_2lane`` is the 133.3 MHz grade, for a chip whose modem
-core runs at that clock. The 117.5 MHz chip keeps release 2.1. Both grades
+Release 3.1 of ``rxdm_2lane`` is the 133.3 MHz grade, for a chip whose modem
+core runs at that clock. The 117.5 MHz chip takes release 2.2. Both grades
 are the cell ``rxdm_2lane`` with the same ports, outline, signal pins, supply
 straps, keep-out and LEF abstract in each revision, so a chip takes either
 without a change to its floorplan or netlist. ``make PART=2lane_fast REV=A
@@ -551,8 +556,8 @@ views`` and ``REV=B`` write the grade's views into
    :header-rows: 1
 
    * - item
-     - release 2.1, 117.5 MHz
-     - release 3.0, 133.3 MHz
+     - release 2.2, 117.5 MHz
+     - release 3.1, 133.3 MHz
    * - ``clk_core`` period
      - 8.51 ns
      - 7.5 ns
@@ -566,8 +571,8 @@ views`` and ``REV=B`` write the grade's views into
      - as in Constraints above
      - the same nanoseconds
    * - ``RELEASE``
-     - ``0x00000021``
-     - ``0x00000030``
+     - ``0x00000022``
+     - ``0x00000031``
    * - hand-off SDC and Liberty models
      - of the 8.51 ns layout
      - of the 7.5 ns layout, from the platform's Liberty files
@@ -575,11 +580,11 @@ views`` and ``REV=B`` write the grade's views into
      - 6 ``clk_host`` + 14 ``clk_core`` cycles, 239.1 ns
      - the same cycles, 225 ns
    * - setup slack at the slow corner, A and B
-     - +0.901 ns, +1.040 ns
-     - +0.427 ns, +0.113 ns
+     - +1.035 ns, +0.899 ns
+     - +0.386 ns, +0.105 ns
 
 The grade's Liberty models are those of the 7.5 ns layout, so a chip at
-117.5 MHz must not take them for release 2.1's: their clock-to-output arcs
+117.5 MHz must not take them for release 2.2's: their clock-to-output arcs
 and the SRAM leads behind them differ.
 
 Power of the 133.3 MHz grade, at the typical corner (1.20 V, 25 C) with

@@ -232,10 +232,10 @@ earlier releases ``0x0002`` is unmapped and reads 0.
    * - ``0x0002``
      - ``RELEASE``
      - read only (from release 1.3)
-     - 31:0 the release, ``0x00000013`` in release 1.3, ``0x00000020`` in
-       the two-lane part's release 2.0, ``0x00000021`` in its release 2.1
-       and ``0x00000030`` in its release 3.0
-     - ``0x00000013``, ``0x00000020``, ``0x00000021``, ``0x00000030``
+     - 31:0 the release, ``0x000000MN`` in release M.N, for example
+       ``0x00000014`` in release 1.4, ``0x00000022`` in the two-lane part's
+       release 2.2 and ``0x00000031`` in its release 3.1
+     - the release
    * - ``0x0010`` + ``i``, ``i`` = 0 to 15
      - ``SLOT``\ ``i``
      - read, write

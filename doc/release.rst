@@ -1,6 +1,77 @@
 Releases
 ========
 
+Release 3.1 and release 2.2
+---------------------------
+
+Releases 3.1 and 2.2 are releases 3.0 and 2.1 of the two-lane part with one
+fix: ``STATUS`` bit 9 (busy) is now also set while a pair or a drained sum
+is on its way to the packer, or a value or beat waits in the packer, its
+output buffer or the ``sb_*`` registers. Before, it was formed from the input
+stage alone and read 0 while a frame's last beats waited at a stalled
+decoder, or in the last cycles before the last beat left. ``RELEASE`` reads
+0x00000031 and 0x00000022. ``two_lane/busy.patch`` holds the fix, and
+``two_lane/rxdm_2lane_3_1.patch``, ``rxdm_2lane_2_2.patch`` and the two
+bench patches go on top of each release's patches. Each release is a new
+layout of its release's flow in 2.1's outline and pins, with revision B from
+A's netlist, and ``[frozen]`` ports, pins, pin order and outline against
+2.0's final DEF (2.2) and 2.2's (3.1). The fix adds 84 (2.2) and 81 (3.1)
+cells, and no cycle figure of :doc:`interface` changes.
+
+The layouts of both releases needed four changes before they passed
+(``runs/19_release_2_2_3_1.rst``): the final DEF is read back and any net
+that extracts in pieces is written in connected order; release 2.2 pulls
+SRAM clock pins for a 0.20 ns lead; the clock-tree pull passes over a full
+net; and release 2.2 plans its spare groups within 190 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.1 A
+     - 3.1 B
+     - 2.2 A
+     - 2.2 B
+   * - sign-off verdict
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF OPEN`` (power goal)
+   * - setup slack, slow corner
+     - +0.386 ns
+     - +0.105 ns
+     - +1.035 ns
+     - +0.899 ns
+   * - hold slack, fast corner
+     - +0.071 ns
+     - +0.076 ns
+     - +0.090 ns
+     - +0.104 ns
+   * - cells at synthesis
+     - 40,448
+     - same netlist
+     - 40,197
+     - same netlist
+
+The figures come from the working build's sign-off runs recorded in
+``runs/19_release_2_2_3_1.rst``, which gives the rest. Release 3.1's
+revision B fails the project's clock report by 9 ps on one SRAM lead.
+
+The hand-off of each revision is its views folder, with the same files and
+names as the release before. The project's own checks are those of 2.1 and
+3.0.
+
+Open items of the releases:
+
+* Release 2.2's revision B misses its whole-run power goal, release 2.1's
+  17.71 mW, by 2.0%, and is therefore not signed off (``signoff/pending``).
+* The power windows and the edge-by-edge SRAM counts were not run, so the
+  full-rate and idle power of these releases are not measured.
+* The kit's extra DRC rules have not yet given a verdict on these layouts.
+* Open items of releases 2.1 and 3.0 carry over: the SRAM weighting of
+  sign-off's power check, the estimate-read mutant, the clock-gate enables
+  of more than one logic level, and the ``host_wait`` case at 7.5 ns.
+
 Release 3.0
 -----------
 
@@ -256,9 +327,10 @@ not an ECO: ``make PART=1lane`` applies ``eco/busy.patch`` and
 ``eco/release_1_4.patch`` after release 1.3's patches to a copy of the
 sources, synthesizes it and lays out both revisions with release 1.0's
 flow, in 1.0's outline and pins, with spare groups of release 1.2's mix
-placed before the clock tree. Release 1.4 is not signed off yet: both
-layouts pass every layout, timing and ``[frozen]`` check, and the bench
-checks wait for the release's bench patch (``runs/18_release_1_4.rst``).
+placed before the clock tree. Both revisions gave ``SIGNOFF PASS`` and
+passed the project's own checks (``runs/18_release_1_4.rst``).
+The ECO scripts of releases 1.1 to 1.3 stay in the tree but leave ``make
+signoff`` and ``make ci``; they run at commit b271fab.
 
 Release 1.3
 -----------

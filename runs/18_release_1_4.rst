@@ -135,9 +135,36 @@ the release 1.3 bench still expects ``RELEASE`` 0x00000013:
    fail run/test=errors: BENCH FAIL errors: read of 0002 gave 00000014, expected 00000013 (line 5 of release_1_3.stim)
 
 The runs ``errors``, ``host``, both ``reset_host`` runs and ``collide`` fail
-so, and the other eleven pass. The release's bench patch is not written yet,
-so release 1.4 is not signed off. The ``record`` check wrote its 15 figures
-and was not compared in these runs.
+so, and the other eleven pass. The release's bench patch was not written
+yet.
+
+The ``record`` check wrote its 15 figures in those runs and was not
+compared. A second run of each revision at commit 8e3b8c2, on the same
+layouts (18 and 19 minutes), gave every figure again and passed it:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL rxdm_1lane (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF FAIL rxdm_revb_1lane (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: lock, rebuilt, levels, faults
+
+Sign-off with the release's bench
+---------------------------------
+
+``eco/release_1_4_bench.patch`` and its cases (``busy_1_4``, ``host_1_4``,
+``release_1_4``) joined the part's sources at commits 96d39ca and cf61ddb.
+They change the bench and model alone, so synthesis and both layouts were
+not redone. Sign-off with ``--record`` on the same layouts at cf61ddb
+(20 minutes each) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxdm_1lane: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS rxdm_revb_1lane: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The bench passed 16 of 16 runs, coverage reached 99.53% of lines and
+98.85% of branches, and the mutants 29 of 30 and 20 of 20. Timing, IR drop
+and every layout figure are those of the runs above.
 
 Own checks
 ----------
@@ -164,12 +191,38 @@ Own checks
    * - views and their check, A and B; bad views on A
      - pass
    * - robust-buffer reads
-     - fail in ``reset_host`` and ``collide`` on the ``RELEASE`` read, the other seven runs pass
-   * - ``LAST_PAIR`` rule
-     - fail in ``errors``, ``host``, ``reset_host`` and ``collide`` on the ``RELEASE`` read; its bad input cannot be judged, because ``collide`` stops at that read before the fault shows
+     - pass in all nine runs with the release's bench (before it, ``reset_host`` and ``collide`` failed on the ``RELEASE`` read)
+   * - ``LAST_PAIR`` rule; bad input
+     - pass in all eleven runs with the release's bench; the bad input is reported (``LAST_PAIR is 31, the rule gives 95``)
 
 Not run
 -------
 
 ``make signoff-1lane`` was not run as one command from a clean build, and
-the kit's extra DRC rules were not run on release 1.4.
+the kit's extra DRC rules were not run on release 1.4. The ``record`` check
+of the last runs wrote the figures and was not compared.
+
+Sign-off with the shared flow changes
+-------------------------------------
+
+The two-lane releases 2.2 and 3.1 changed two stages that release 1.4
+shares: the final stage now reads its DEF back and reorders nets that
+extract in pieces, and the clock-tree pull passes over a full net
+(``19_release_2_2_3_1.rst``). In the working build of the project, rebuilt
+from an empty folder with the flow of commit f9a2b54, revision A's final DEF
+came out byte-identical to the one above, and no net was reordered in
+either revision. Revision B's changed, because the pull moved an SRAM clock
+pin past a full net. Both revisions were signed off again there with
+``--record`` and the bench patch of f3f1873:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxdm_1lane: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS rxdm_revb_1lane: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Revision A's figures are those above. Revision B now has setup +0.801 ns,
+hold +0.079 ns, scan shift +3.209 ns, IR drop 0.052% and 29.07 mW, with
+utilization 55.75% without spares and 56.04% with them, and 38 spare groups
+with the farthest flop at 188.7 um. ``make -k PART=1lane part-checks``
+passed every own check on both revisions, with each bad input failing.
+

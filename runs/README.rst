@@ -526,3 +526,68 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - 0
      - 727,872, 719,038
      - ``18_release_1_4.rst``
+   * - release 1.4, sign-off of A and B again on the same layouts
+     - 8e3b8c2, working build
+     - ``SIGNOFF FAIL`` for A and B, 26 passed with record 17 of 17, the
+       same four checks failing on the bench's ``RELEASE`` value
+     - +0.802, +0.834
+     - 0
+     - +0.083, +0.076
+     - 0
+     - 0
+     - 727,872, 719,038
+     - ``18_release_1_4.rst``
+   * - release 1.4 with its bench patch, sign-off of A and B with ``--record``
+     - cf61ddb, working build (layouts of a2a3146)
+     - ``SIGNOFF PASS`` for A and B, own checks passed
+     - +0.802, +0.834
+     - 0
+     - +0.083, +0.076
+     - 0
+     - 0
+     - 727,872, 719,038
+     - ``18_release_1_4.rst``
+   * - sign-off's size check on all 32 configurations, bar 46,500 cells
+     - 43b24d8, working build
+     - ``PASS size`` on all 32 (30,566 to 41,317 cells)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``20_size_check.rst``
+   * - releases 2.2 and 3.1, first layouts
+     - d26c91f, working build
+     - routed; 2.2 A failed sign-off's parasitics check on a net read back
+       in pieces, the clock report failed on 2.2 A and 3.1 B, the spare
+       check on 2.2 A and B
+     - (3.1 B) +0.088
+     - 0
+     -
+     - 0
+     - 0
+     -
+     - ``19_release_2_2_3_1.rst``
+   * - releases 2.2 and 3.1, sign-off of A and B with ``--record``
+     - f9a2b54 layouts, bench of 5134e57 (A) and f3f1873 (B)
+     - ``SIGNOFF PASS`` for 2.2 A, 3.1 A and 3.1 B, ``SIGNOFF OPEN`` for
+       2.2 B (power goal); own checks passed but 3.1 B's clock report
+     - +1.035, +0.899, +0.386, +0.105
+     - 0
+     - +0.090, +0.104, +0.071, +0.076
+     - 0
+     - 0
+     - 901,173, 901,403 (2.2), 894,503, 897,849 (3.1)
+     - ``19_release_2_2_3_1.rst``
+   * - release 1.4, sign-off of A and B with ``--record`` in the rebuilt
+       working build
+     - f9a2b54 layouts, bench of f3f1873
+     - ``SIGNOFF PASS`` for A and B, own checks passed
+     - +0.802, +0.801
+     - 0
+     - +0.083, +0.079
+     - 0
+     - 0
+     - 727,872, 716,683
+     - ``18_release_1_4.rst``

@@ -52,19 +52,19 @@ rxdm_2lane_fast,bench_idle_start_ns,75403
 rxdm_2lane_fast,bench_maps_end_ns,93548
 rxdm_2lane_fast,bench_maps_start_ns,208
 rxdm_2lane_fast,bench_symbol_cycles,1024
-rxdm_2lane_fast,cell_area_um2,893102
+rxdm_2lane_fast,cell_area_um2,894503
 rxdm_2lane_fast,core_area_um2,3.75642e+06
 rxdm_2lane_fast,die_area_um2,3.84129e+06
-rxdm_2lane_fast,excepted_endpoints,2442
+rxdm_2lane_fast,excepted_endpoints,2444
 rxdm_2lane_fast,exceptions,16
-rxdm_2lane_fast,hold_slack_ns,0.085952
+rxdm_2lane_fast,hold_slack_ns,0.070677
 rxdm_2lane_fast,max_delays_ns,7.5
 rxdm_2lane_fast,period_ns,7.5
-rxdm_2lane_fast,power_mw,20.0812
-rxdm_2lane_fast,setup_slack_ns,0.427176
-rxdm_2lane_fast,synth_cells,40375
-rxdm_2lane_fast,timed_endpoints,32230
-rxdm_2lane_fast,wire_length_um,2.94029e+06
+rxdm_2lane_fast,power_mw,20.1387
+rxdm_2lane_fast,setup_slack_ns,0.385517
+rxdm_2lane_fast,synth_cells,40448
+rxdm_2lane_fast,timed_endpoints,32236
+rxdm_2lane_fast,wire_length_um,2.9127e+06
 rxdm_2lane_power,bench_fc_to_payload_cycles,1
 rxdm_2lane_power,bench_full_end_ns,301046
 rxdm_2lane_power,bench_full_start_ns,103895
@@ -73,19 +73,19 @@ rxdm_2lane_power,bench_idle_start_ns,80647
 rxdm_2lane_power,bench_maps_end_ns,103828
 rxdm_2lane_power,bench_maps_start_ns,228
 rxdm_2lane_power,bench_symbol_cycles,1024
-rxdm_2lane_power,cell_area_um2,895058
+rxdm_2lane_power,cell_area_um2,901173
 rxdm_2lane_power,core_area_um2,3.75642e+06
 rxdm_2lane_power,die_area_um2,3.84129e+06
-rxdm_2lane_power,excepted_endpoints,2442
+rxdm_2lane_power,excepted_endpoints,2444
 rxdm_2lane_power,exceptions,16
-rxdm_2lane_power,hold_slack_ns,0.083554
+rxdm_2lane_power,hold_slack_ns,0.090075
 rxdm_2lane_power,max_delays_ns,8.5
 rxdm_2lane_power,period_ns,8.51
-rxdm_2lane_power,power_mw,17.8852
-rxdm_2lane_power,setup_slack_ns,0.900654
-rxdm_2lane_power,synth_cells,40121
-rxdm_2lane_power,timed_endpoints,32230
-rxdm_2lane_power,wire_length_um,2.92833e+06
+rxdm_2lane_power,power_mw,17.6821
+rxdm_2lane_power,setup_slack_ns,1.03504
+rxdm_2lane_power,synth_cells,40197
+rxdm_2lane_power,timed_endpoints,32236
+rxdm_2lane_power,wire_length_um,3.00985e+06
 rxdm_2lane_revb,bench_fc_to_payload_cycles,1
 rxdm_2lane_revb,bench_symbol_cycles,1024
 rxdm_2lane_revb,cell_area_um2,909336
@@ -109,19 +109,19 @@ rxdm_2lane_revb_fast,bench_idle_start_ns,75403
 rxdm_2lane_revb_fast,bench_maps_end_ns,93548
 rxdm_2lane_revb_fast,bench_maps_start_ns,208
 rxdm_2lane_revb_fast,bench_symbol_cycles,1024
-rxdm_2lane_revb_fast,cell_area_um2,893008
+rxdm_2lane_revb_fast,cell_area_um2,897849
 rxdm_2lane_revb_fast,core_area_um2,3.35479e+06
 rxdm_2lane_revb_fast,die_area_um2,3.4343e+06
-rxdm_2lane_revb_fast,excepted_endpoints,2442
+rxdm_2lane_revb_fast,excepted_endpoints,2444
 rxdm_2lane_revb_fast,exceptions,16
-rxdm_2lane_revb_fast,hold_slack_ns,0.091876
+rxdm_2lane_revb_fast,hold_slack_ns,0.075865
 rxdm_2lane_revb_fast,max_delays_ns,7.5
 rxdm_2lane_revb_fast,period_ns,7.5
-rxdm_2lane_revb_fast,power_mw,20.1408
-rxdm_2lane_revb_fast,setup_slack_ns,0.113399
-rxdm_2lane_revb_fast,synth_cells,40375
-rxdm_2lane_revb_fast,timed_endpoints,32230
-rxdm_2lane_revb_fast,wire_length_um,2.97173e+06
+rxdm_2lane_revb_fast,power_mw,20.3157
+rxdm_2lane_revb_fast,setup_slack_ns,0.104669
+rxdm_2lane_revb_fast,synth_cells,40448
+rxdm_2lane_revb_fast,timed_endpoints,32236
+rxdm_2lane_revb_fast,wire_length_um,2.87887e+06
 rxdm_2lane_revb_power,bench_fc_to_payload_cycles,1
 rxdm_2lane_revb_power,bench_full_end_ns,301046
 rxdm_2lane_revb_power,bench_full_start_ns,103895
@@ -130,19 +130,19 @@ rxdm_2lane_revb_power,bench_idle_start_ns,80647
 rxdm_2lane_revb_power,bench_maps_end_ns,103828
 rxdm_2lane_revb_power,bench_maps_start_ns,228
 rxdm_2lane_revb_power,bench_symbol_cycles,1024
-rxdm_2lane_revb_power,cell_area_um2,903355
+rxdm_2lane_revb_power,cell_area_um2,901403
 rxdm_2lane_revb_power,core_area_um2,3.35479e+06
 rxdm_2lane_revb_power,die_area_um2,3.4343e+06
-rxdm_2lane_revb_power,excepted_endpoints,2442
+rxdm_2lane_revb_power,excepted_endpoints,2444
 rxdm_2lane_revb_power,exceptions,16
-rxdm_2lane_revb_power,hold_slack_ns,0.084195
+rxdm_2lane_revb_power,hold_slack_ns,0.103944
 rxdm_2lane_revb_power,max_delays_ns,8.5
 rxdm_2lane_revb_power,period_ns,8.51
-rxdm_2lane_revb_power,power_mw,17.7055
-rxdm_2lane_revb_power,setup_slack_ns,1.04049
-rxdm_2lane_revb_power,synth_cells,40121
-rxdm_2lane_revb_power,timed_endpoints,32230
-rxdm_2lane_revb_power,wire_length_um,2.9638e+06
+rxdm_2lane_revb_power,power_mw,18.0636
+rxdm_2lane_revb_power,setup_slack_ns,0.89904
+rxdm_2lane_revb_power,synth_cells,40197
+rxdm_2lane_revb_power,timed_endpoints,32236
+rxdm_2lane_revb_power,wire_length_um,2.96058e+06
 rxdm_eco1,bench_fc_to_payload_cycles,1
 rxdm_eco1,bench_symbol_lane_cycles,2047
 rxdm_eco1,cell_area_um2,709118
@@ -190,19 +190,19 @@ rxdm_revb,timed_endpoints,28032
 rxdm_revb,wire_length_um,2.26767e+06
 rxdm_revb_1lane,bench_fc_to_payload_cycles,1
 rxdm_revb_1lane,bench_symbol_lane_cycles,2047
-rxdm_revb_1lane,cell_area_um2,719038
+rxdm_revb_1lane,cell_area_um2,716683
 rxdm_revb_1lane,core_area_um2,2.99414e+06
 rxdm_revb_1lane,die_area_um2,3.06928e+06
 rxdm_revb_1lane,excepted_endpoints,2410
 rxdm_revb_1lane,exceptions,16
-rxdm_revb_1lane,hold_slack_ns,0.076277
+rxdm_revb_1lane,hold_slack_ns,0.079479
 rxdm_revb_1lane,max_delays_ns,8.5
 rxdm_revb_1lane,period_ns,8.51
-rxdm_revb_1lane,power_mw,29.0754
-rxdm_revb_1lane,setup_slack_ns,0.834355
+rxdm_revb_1lane,power_mw,29.0671
+rxdm_revb_1lane,setup_slack_ns,0.801192
 rxdm_revb_1lane,synth_cells,30651
 rxdm_revb_1lane,timed_endpoints,28116
-rxdm_revb_1lane,wire_length_um,2.20907e+06
+rxdm_revb_1lane,wire_length_um,2.21439e+06
 rxdm_revb_eco1,bench_fc_to_payload_cycles,1
 rxdm_revb_eco1,bench_symbol_lane_cycles,2047
 rxdm_revb_eco1,cell_area_um2,714888
