@@ -591,3 +591,13 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      - 0
      - 727,872, 716,683
      - ``18_release_1_4.rst``
+   * - ``.ci/run`` in a fresh clone, empty home
+     - e282fa4
+     - exit 0 after 1,005 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
