@@ -484,10 +484,13 @@ library although some of their RTL modules share a name and differ.
 Power of the two-lane part
 --------------------------
 
-The power of releases 2.2 and 3.1 was not measured by window. Over the whole
-workload run sign-off gives them within 1.5% of releases 2.1 and 3.0, except
-release 2.2's revision B, 2.0% above 2.1's (``runs/19_release_2_2_3_1.rst``),
-so the figures below of 2.1 and 3.0 stand for them.
+Over the whole workload run sign-off gives releases 2.2 and 3.1 within 1.5%
+of releases 2.1 and 3.0, except release 2.2's revision B, 2.0% above 2.1's.
+Release 2.2's revision A, measured by window, draws 41.47 mW at full rate and
+2.37 mW at idle, and its revision B 1.4% more than 2.1's at full rate by
+sign-off's figure (``runs/19_release_2_2_3_1.rst``). Release 3.1 was not
+measured by window, so the figures below of 2.1 and 3.0 stand for the new
+releases.
 
 Release 2.1 of ``rxdm_2lane`` replaces release 2.0's views in place, with
 the same ports, outline, pins, supply straps, keep-out and abstract, and

@@ -65,8 +65,8 @@ Open items of the releases:
 
 * Release 2.2's revision B misses its whole-run power goal, release 2.1's
   17.71 mW, by 2.0%, and is therefore not signed off (``signoff/pending``).
-* The power windows and the edge-by-edge SRAM counts were not run, so the
-  full-rate and idle power of these releases are not measured.
+* The power windows were run on release 2.2 only (B misses their goals too),
+  and the edge-by-edge SRAM counts on its revision A only.
 * The kit's extra DRC rules have not yet given a verdict on these layouts.
 * Open items of releases 2.1 and 3.0 carry over: the SRAM weighting of
   sign-off's power check, the estimate-read mutant, the clock-gate enables
