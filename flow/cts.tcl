@@ -95,6 +95,56 @@ proc trim_clock_pin {pin_name index} {
         -buffer_name sram_lead_trim_$index -net_name sram_lead_trim_net_$index -location [list $x $y]
 }
 
+# A pin that is still short of its lead after the pulls may hang on a buffer that the tree sized
+# for its own loads, not for the macro's clock pins that the pulls added. That buffer is sized up
+# step by step along the tree's buffer list while the pin's lead on its read registers grows.
+proc earliest_read_register {wrapper scene} {
+    set latencies {}
+    foreach clock_pin [get_pins -quiet "${wrapper}.read_data*/CLK"] {
+        set latency [pin_latency $clock_pin $scene]
+        if {$latency ne ""} {
+            lappend latencies $latency
+        }
+    }
+    return [tcl::mathfunc::min {*}$latencies]
+}
+
+proc size_clock_driver {pin_name wrapper scene latency} {
+    set net [[[ord::get_db_block] findITerm $pin_name] getNet]
+    set driver NULL
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        return $latency
+    }
+    set sizes [lreverse $::cts_buffers]
+    set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+    if {$index < 0} {
+        return $latency
+    }
+    set lead [expr {[earliest_read_register $wrapper $scene] - $latency}]
+    foreach size [lrange $sizes [expr {$index + 1}] end] {
+        set previous [[$driver getMaster] getName]
+        replace_cell [$driver getName] $size
+        estimate_parasitics -placement
+        set sized [pin_latency [get_pins $pin_name] $scene]
+        set sized_lead [expr {[earliest_read_register $wrapper $scene] - $sized}]
+        if {$sized_lead <= $lead} {
+            replace_cell [$driver getName] $previous
+            estimate_parasitics -placement
+            break
+        }
+        puts [format "%s: driver %s sized from %s to %s, lead %.3f to %.3f ns" \
+                  $pin_name [$driver getName] $previous $size $lead $sized_lead]
+        set latency $sized
+        set lead $sized_lead
+    }
+    return $latency
+}
+
 proc sram_clock_check {scene pull} {
     set block [ord::get_db_block]
     set late 0
@@ -124,6 +174,9 @@ proc sram_clock_check {scene pull} {
             for {set step 0} {$pull && $latency > $target && $step < $::sram_pull_steps && [pull_clock_pin $pin_name]} {incr step} {
                 estimate_parasitics -placement
                 set latency [pin_latency [get_pins $pin_name] $scene]
+            }
+            if {$pull && [info exists ::sram_driver_sizing] && $::sram_driver_sizing && $latency > $target} {
+                set latency [size_clock_driver $pin_name $wrapper $scene $latency]
             }
             if {$pull && [info exists ::sram_lead_tolerance] && $latency < $target - $::sram_lead_tolerance} {
                 trim_clock_pin $pin_name [incr ::sram_trims]

@@ -28,3 +28,11 @@ set sram_clock_leads [dict create \
 set sram_clock_lead [dict get $sram_clock_leads $revision]
 set sram_pull_steps 4
 set sram_lead_tolerance 0.25
+
+# On revision B the pulls hung u_chest_ram0 and u_robust_ram0 on one sg13g2_buf_2 about 1,000 um
+# of wire from the first macro, and u_robust_ram0's routed lead came 9 ps short of its plan. A pin
+# still short after its pulls has its driver sized up while its lead grows. Revision A's routed
+# leads meet their plans, and its layout stays as it was.
+if {$revision eq "B"} {
+    set sram_driver_sizing 1
+}
