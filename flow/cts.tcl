@@ -3,11 +3,14 @@
 source [file join [file dirname [info script]] config.tcl]
 open_stage $cts_start_stage
 
+# A part's settings may ease the slew that the tree aims at (-load_ratio, default 0.6).
+set slew_aim [expr {[info exists cts_load_ratio] ? [list -load_ratio $cts_load_ratio] : {}}]
+
 # Liberty limits every cell to a fanout of 8, clock buffers included. Without a skew limit the
 # tree builder trades skew for slack, which left over 0.6 ns between registers.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew
+    -max_skew $cts_max_skew {*}$slew_aim
 repair_clock_nets
 
 # SRAM clock pins no later than their read registers

@@ -16,6 +16,9 @@ foreach corner {slow typ fast} voltage {1p08V_125C 1p20V_25C 1p32V_m40C} {
 }
 
 # Clock tree
+# The 133.3 MHz grade keeps the tree's default slew aim on both revisions.
+unset -nocomplain cts_load_ratio
+
 # Each SRAM clock pin leads its read registers by release 2.1's measured lead at that macro, its
 # read path's deficit at 7.5 ns, the 0.1 ns aim and 0.12 ns for repair and routing drift, rounded
 # up to 10 ps (runs/16_fast_baseline.rst). A pin pulled past its plan by more than the tolerance
