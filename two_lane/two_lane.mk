@@ -117,11 +117,20 @@ part-picture:
 # plays pairs of reserved codes without a used carrier, so the estimate check runs on the grade.
 ESTIMATE_PART_CHECKS := $(if $(filter 2lane_fast,$(PART)),estimate-check estimate-check-bad)
 
+# part-checks-a and part-checks-b run one revision's share alone. Revision B's share runs even
+# where revision A's fails, and the target then fails.
+.PHONY: part-checks-a part-checks-b
 part-checks:
+	$(MAKE) PART=$(PART) part-checks-a; status=$$?; $(MAKE) PART=$(PART) part-checks-b && exit $$status
+
+part-checks-a:
 	$(MAKE) PART=$(PART) $(PART_CHECKS)/xcheck_tb.sv $(PART_CHECKS)/last_pair_check.sv
 	$(MAKE) PART=$(PART) REV=A $(PART_CHECK_VARS) floorplan-check floorplan-check-bad spare-check spare-check-bad \
 	  scan-shift scan-capture scan-capture-bad xcheck clock-report clock-report-bad pins read-check eco-rule-check part-equiv views-bad \
 	  part-picture $(ESTIMATE_PART_CHECKS)
+
+part-checks-b:
+	$(MAKE) PART=$(PART) $(PART_CHECKS)/xcheck_tb.sv $(PART_CHECKS)/last_pair_check.sv
 	$(MAKE) PART=$(PART) REV=B $(PART_CHECK_VARS) floorplan-check spare-check scan-shift scan-capture clock-report \
 	  part-equiv
 
