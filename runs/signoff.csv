@@ -109,19 +109,19 @@ rxdm_2lane_revb_fast,bench_idle_start_ns,75403
 rxdm_2lane_revb_fast,bench_maps_end_ns,93548
 rxdm_2lane_revb_fast,bench_maps_start_ns,208
 rxdm_2lane_revb_fast,bench_symbol_cycles,1024
-rxdm_2lane_revb_fast,cell_area_um2,897849
+rxdm_2lane_revb_fast,cell_area_um2,900670
 rxdm_2lane_revb_fast,core_area_um2,3.35479e+06
 rxdm_2lane_revb_fast,die_area_um2,3.4343e+06
 rxdm_2lane_revb_fast,excepted_endpoints,2444
 rxdm_2lane_revb_fast,exceptions,16
-rxdm_2lane_revb_fast,hold_slack_ns,0.075865
+rxdm_2lane_revb_fast,hold_slack_ns,0.076279
 rxdm_2lane_revb_fast,max_delays_ns,7.5
 rxdm_2lane_revb_fast,period_ns,7.5
-rxdm_2lane_revb_fast,power_mw,20.3157
-rxdm_2lane_revb_fast,setup_slack_ns,0.104669
+rxdm_2lane_revb_fast,power_mw,20.346
+rxdm_2lane_revb_fast,setup_slack_ns,0.368594
 rxdm_2lane_revb_fast,synth_cells,40448
 rxdm_2lane_revb_fast,timed_endpoints,32236
-rxdm_2lane_revb_fast,wire_length_um,2.87887e+06
+rxdm_2lane_revb_fast,wire_length_um,2.94534e+06
 rxdm_2lane_revb_power,bench_fc_to_payload_cycles,1
 rxdm_2lane_revb_power,bench_full_end_ns,301046
 rxdm_2lane_revb_power,bench_full_start_ns,103895
@@ -130,19 +130,19 @@ rxdm_2lane_revb_power,bench_idle_start_ns,80647
 rxdm_2lane_revb_power,bench_maps_end_ns,103828
 rxdm_2lane_revb_power,bench_maps_start_ns,228
 rxdm_2lane_revb_power,bench_symbol_cycles,1024
-rxdm_2lane_revb_power,cell_area_um2,901403
+rxdm_2lane_revb_power,cell_area_um2,899064
 rxdm_2lane_revb_power,core_area_um2,3.35479e+06
 rxdm_2lane_revb_power,die_area_um2,3.4343e+06
 rxdm_2lane_revb_power,excepted_endpoints,2444
 rxdm_2lane_revb_power,exceptions,16
-rxdm_2lane_revb_power,hold_slack_ns,0.103944
+rxdm_2lane_revb_power,hold_slack_ns,0.086797
 rxdm_2lane_revb_power,max_delays_ns,8.5
 rxdm_2lane_revb_power,period_ns,8.51
-rxdm_2lane_revb_power,power_mw,18.0636
-rxdm_2lane_revb_power,setup_slack_ns,0.89904
+rxdm_2lane_revb_power,power_mw,17.6867
+rxdm_2lane_revb_power,setup_slack_ns,1.15937
 rxdm_2lane_revb_power,synth_cells,40197
 rxdm_2lane_revb_power,timed_endpoints,32236
-rxdm_2lane_revb_power,wire_length_um,2.96058e+06
+rxdm_2lane_revb_power,wire_length_um,2.96294e+06
 rxdm_eco1,bench_fc_to_payload_cycles,1
 rxdm_eco1,bench_symbol_lane_cycles,2047
 rxdm_eco1,cell_area_um2,709118
