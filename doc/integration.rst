@@ -484,13 +484,40 @@ library although some of their RTL modules share a name and differ.
 Power of the two-lane part
 --------------------------
 
-Over the whole workload run sign-off gives releases 2.2 and 3.1 within 1.5%
-of releases 2.1 and 3.0, except release 2.2's revision B, 2.0% above 2.1's.
-Release 2.2's revision A, measured by window, draws 41.47 mW at full rate and
-2.37 mW at idle, and its revision B 1.4% more than 2.1's at full rate by
-sign-off's figure (``runs/19_release_2_2_3_1.rst``). Release 3.1 was not
-measured by window, so the figures below of 2.1 and 3.0 stand for the new
-releases.
+Releases 2.2 and 3.1, measured by window as below, with the SRAMs counted
+edge by edge (``runs/19_release_2_2_3_1.rst``,
+``runs/21_release_2_2_b_power.rst``):
+
+.. list-table:: Power of releases 2.2 and 3.1, typical corner
+   :header-rows: 1
+
+   * - window
+     - 2.2 A
+     - 2.2 B
+     - 3.1 A (133.3 MHz)
+     - 3.1 B (133.3 MHz)
+   * - full rate
+     - 41.47 mW
+     - 41.34 mW
+     - 47.28 mW
+     - 47.53 mW
+   * - map loading
+     - 2.82 mW
+     - 2.97 mW
+     - 3.51 mW
+     - 3.66 mW
+   * - idle
+     - 2.37 mW
+     - 2.51 mW
+     - 3.01 mW
+     - 3.16 mW
+
+Each is within 1% of release 2.1's or 3.0's figure below at full rate.
+At idle release 2.2 draws less than 2.1, and release 3.1 up to 7% more than
+3.0 (revision B). The static IR drop over the full-rate window is at most
+0.107% (2.2 B) and 0.060% (3.1 B) with every TopMetal1 strap as an ideal
+supply. Scan-shift power, leakage and the glitch estimate were
+not measured again; those of 2.1 and 3.0 below stand for them.
 
 Release 2.1 of ``rxdm_2lane`` replaces release 2.0's views in place, with
 the same ports, outline, pins, supply straps, keep-out and abstract, and
@@ -583,8 +610,8 @@ views`` and ``REV=B`` write the grade's views into
      - 6 ``clk_host`` + 14 ``clk_core`` cycles, 239.1 ns
      - the same cycles, 225 ns
    * - setup slack at the slow corner, A and B
-     - +1.035 ns, +0.899 ns
-     - +0.386 ns, +0.105 ns
+     - +1.035 ns, +1.159 ns
+     - +0.386 ns, +0.369 ns
 
 The grade's Liberty models are those of the 7.5 ns layout, so a chip at
 117.5 MHz must not take them for release 2.2's: their clock-to-output arcs

@@ -22,7 +22,12 @@ The layouts of both releases needed four changes before they passed
 (``runs/19_release_2_2_3_1.rst``): the final DEF is read back and any net
 that extracts in pieces is written in connected order; release 2.2 pulls
 SRAM clock pins for a 0.20 ns lead; the clock-tree pull passes over a full
-net; and release 2.2 plans its spare groups within 190 um.
+net; and release 2.2 plans its spare groups within 190 um. Revision B of
+each release then got one clock-tree setting of its own
+(``runs/21_release_2_2_b_power.rst``): release 2.2's tree aims at a slew of
+123 ps at the registers instead of 92.5 ps, which brought the revision's
+power under release 2.1's, and release 3.1 sizes up the driver of an SRAM
+clock pin that is still short of its planned lead after the pulls.
 
 .. list-table::
    :header-rows: 1
@@ -36,17 +41,22 @@ net; and release 2.2 plans its spare groups within 190 um.
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``
-     - ``SIGNOFF OPEN`` (power goal)
+     - ``SIGNOFF PASS``
    * - setup slack, slow corner
      - +0.386 ns
-     - +0.105 ns
+     - +0.369 ns
      - +1.035 ns
-     - +0.899 ns
+     - +1.159 ns
    * - hold slack, fast corner
      - +0.071 ns
      - +0.076 ns
      - +0.090 ns
-     - +0.104 ns
+     - +0.087 ns
+   * - power over the workload run, typical corner (goal)
+     - 20.14 mW
+     - 20.35 mW
+     - 17.68 mW (17.89)
+     - 17.69 mW (17.71)
    * - cells at synthesis
      - 40,448
      - same netlist
@@ -54,8 +64,8 @@ net; and release 2.2 plans its spare groups within 190 um.
      - same netlist
 
 The figures come from the working build's sign-off runs recorded in
-``runs/19_release_2_2_3_1.rst``, which gives the rest. Release 3.1's
-revision B fails the project's clock report by 9 ps on one SRAM lead.
+``runs/19_release_2_2_3_1.rst`` (revision A) and
+``runs/21_release_2_2_b_power.rst`` (revision B), which give the rest.
 
 The hand-off of each revision is its views folder, with the same files and
 names as the release before. The project's own checks are those of 2.1 and
@@ -63,11 +73,13 @@ names as the release before. The project's own checks are those of 2.1 and
 
 Open items of the releases:
 
-* Release 2.2's revision B misses its whole-run power goal, release 2.1's
-  17.71 mW, by 2.0%, and is therefore not signed off (``signoff/pending``).
-* The power windows were run on release 2.2 only (B misses their goals too),
-  and the edge-by-edge SRAM counts on its revision A only.
-* The kit's extra DRC rules have not yet given a verdict on these layouts.
+* Release 2.2's revision B meets its power goals with 0.1% to 1.5% to spare
+  (17.69 mW against 17.71 mW over the workload run).
+* The power windows of both releases were run, with the SRAMs counted edge
+  by edge, and release 2.2's meet their goals (:doc:`integration`).
+  Scan-shift power and the glitch estimate were not run again.
+* The kit's extra DRC rules passed on all four layouts
+  (``runs/22_extra_drc.rst``).
 * Open items of releases 2.1 and 3.0 carry over: the SRAM weighting of
   sign-off's power check, the estimate-read mutant, the clock-gate enables
   of more than one logic level, and the ``host_wait`` case at 7.5 ns.

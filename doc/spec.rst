@@ -739,6 +739,10 @@ the tree where it would arrive late. The estimator, the lane, the combiner,
 the packer's buffer entries and each settings bank have their own clock gate
 behind ``rxdm_clock_gate``, and release 2.1 of the two-lane part adds the
 gates of its power section. In scan shift ``scan_en`` opens every gate.
+The tree aims at a slew of 92.5 ps at the registers, except on revision B
+of release 2.2, where it aims at 123 ps with fewer and smaller buffers,
+which keeps that revision's power under release 2.1's
+(``runs/21_release_2_2_b_power.rst``).
 
 The two clocks are asynchronous. ``clk_host`` may run at any frequency up to
 50 MHz, at which the register port is timed, as long as it is at most twice the
@@ -880,7 +884,9 @@ An SRAM's read path holds the macro's clock-to-output of up to 6.59 ns, so
 the macro's clock pin must lead the registers that take its read data. The
 clock script moves each SRAM clock pin up the tree until it leads its read
 registers by a planned lead, and a pin that overshoots its plan by more
-than 0.25 ns gets a buffer of its own on the macro's branch. Each macro's
+than 0.25 ns gets a buffer of its own on the macro's branch. On revision B
+a pin that is still short of its plan after its pulls has the buffer that
+drives it sized up while its lead grows. Each macro's
 plan is release 2.1's measured lead at that macro, plus its read path's
 deficit at 7.5 ns, plus the 0.1 ns aim and 0.12 ns for the drift that
 repair and routing cause, rounded up to 10 ps. The macros' input paths

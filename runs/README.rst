@@ -601,3 +601,61 @@ and the congestion pictures of ``04_keepout_eco.rst``), the maps of release 1.3'
      -
      -
      -
+   * - trials of release 2.2 B's clock tree: options of the tree builder from
+       the spares stage, three laid out in scratch clones and priced by
+       sign-off's power check
+     - 2531274 with each option
+     - routed; power over the workload run 18.22 mW (leaf diameter 100 um),
+       17.75 mW (``-load_ratio 1.0``), 17.69 mW (``-load_ratio 0.8``)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``21_release_2_2_b_power.rst``
+   * - releases 2.2 B and 3.1 B, new layouts with the slew aim (2.2) and the
+       SRAM clock driver sizing (3.1), sign-off with ``--record``
+     - 181b859 layouts, 3c04e4f
+     - ``SIGNOFF PASS`` for both (2.2 B after its pending rows left), own
+       checks of revision B passed, windows meet their goals
+     - +1.159, +0.369
+     - 0
+     - +0.087, +0.076
+     - 0
+     - 0
+     - 899,064, 900,670
+     - ``21_release_2_2_b_power.rst``
+   * - the kit's extra DRC rules on the layouts of 1.4, 2.2 and 3.1
+     - f9a2b54 (A of 2.2 and 3.1, 1.4) and 181b859 (B of 2.2 and 3.1)
+       layouts, working build (the signed-off DEF and GDS)
+     - ``PASS drc`` with 862 rules on all six (1.4: 7,584 s, 6,772 s; 2.2:
+       9,746 s, 8,650 s; 3.1: 9,673 s, 8,835 s)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``22_extra_drc.rst``
+   * - ``make signoff-2lane`` (release 2.0) in the working build
+     - 3c04e4f
+     - ``SIGNOFF PASS`` for A and B, own checks passed; B's layout rebuilt
+       differently (5,347 s)
+     - +0.733, +0.902
+     - 0
+     - +0.082, +0.099
+     - 0
+     - 0
+     - 901,969, 911,838
+     - ``23_release_2_0_again.rst``
+   * - ``.ci/run`` in a fresh clone, empty home
+     - 3c04e4f
+     - exit 0 after 1,133 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
